@@ -265,6 +265,8 @@ if {$level eq "tru_top"} {
   foreach cell $hold_delay_cells {
     set_dont_use [get_lib_cells */$cell]
   }
+  source $flow_dir/tru_top/slew_split.tcl
+  split_slew_nets
   repair_design -slew_margin 15 -cap_margin 15
 }
 set_case_analysis 0 [get_ports scan_en]

@@ -65,6 +65,66 @@ proc remove_pad_before {pin} {
   return 1
 }
 
+# Return the mean arrival at a list of pins
+proc pins_mean {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Pad the register clusters that come far ahead of the top's registers
+#
+# The tree builder hangs a few registers on a buffer high up in a group's
+# tree. On the top routed at 2606ba0 two return_first_data registers below
+# the gate of u_return3_first hung on its first-level buffer and were
+# clocked at 330.8 ps, against 373.6 ps for the next earliest cluster and
+# 457.6 ps for the latest (late-derated at SS), which put the top's register
+# skew at 126.9 ps against 100 ps. The group balance moves only each
+# group's mean. Here each clock net that drives registers, and whose
+# registers' mean comes more than EARLY ps before the mean of all the top's
+# registers, gets pads in front of those registers up to that mean. Both
+# means are read with the same placement estimates.
+proc pad_early_clusters {early prefix} {
+  estimate_parasitics -placement
+  set clusters {}
+  set all {}
+  foreach group [top_register_groups] {
+    foreach tree_net [free_clock_nets [lindex $group 1]] {
+      set pins {}
+      foreach iterm [$tree_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} {
+          continue
+        }
+        lappend pins [get_pins [$iterm getName /]]
+      }
+      if {[llength $pins]} {
+        lappend clusters [list $tree_net $pins]
+        lappend all {*}$pins
+      }
+    }
+  }
+  set target [pins_mean $all]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  set index 0
+  foreach cluster $clusters {
+    lassign $cluster net pins
+    set mean [pins_mean $pins]
+    if {$mean >= $target - $early} {
+      continue
+    }
+    # the pads stand beside the cluster's driver
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set location [list [expr {double($x) / $dbu + 2.0}] [expr {double($y) / $dbu}]]
+    set added [pad_clock_path $pins [list pins_mean $pins] $target $location ${prefix}_$index]
+    puts [format "balance: %d registers on %s at %.1f ps against %.1f ps for all, %d pads, now %.1f ps" \
+      [llength $pins] [$net getName] $mean $target $added [pins_mean $pins]]
+    incr count $added
+    incr index
+  }
+  return $count
+}
+
 # Bring every group to the partitions' registers with global-route parasitics
 #
 # The groups are balanced at the clock tree stage with placement estimates,
@@ -127,6 +187,9 @@ proc balance_register_groups {report_file} {
     incr changed [pad_clock_path [list [get_pins [$pin getName /]]] [list mean_below $net] [expr {$latest - $error}] \
       $location ${prefix}_route]
   }
+
+  # Pad the clusters far ahead of the others
+  incr changed [pad_early_clusters 50.0 htree_cluster_pad]
 
   # Report each group against the target as the global routes will see it
   foreach group $groups error $errors {
