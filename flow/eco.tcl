@@ -305,7 +305,7 @@ if {$level ne "tru_top"} {
 # their wire-heavy branch. A delay cell goes in front of the buffer that
 # drives the failing pin, or in front of the buffer before that, as far up
 # the fan-out tree as every path through the point keeps 70 ps of setup
-# slack, until the pin has half the hold margin. A delay up the tree serves
+# slack, until the pin reaches its target below. A delay up the tree serves
 # every macro behind it. The endpoints are read from a report, because
 # find_timing_paths crashed here.
 proc hold_endpoints {slack_limit report_file} {
@@ -372,12 +372,17 @@ proc hold_patch_point {pin setup_floor} {
 #
 # At the top a delay cell goes where 30 ps of setup slack remain, as in the
 # routing stage's hold repair; the return buffer's macro inputs keep 70 ps.
+# The partitions mend their endpoints to half the hold margin, the top to
+# all of it: flat timing read the top's quad input registers 6.5 ps worse
+# than the top's own sign-off (hold -2.4 ps flat against +4.1 ps alone, top
+# routed at 2606ba0).
 set dbu [$block getDbUnitsPerMicron]
 set patch_index 0
 set patch_setup_floor [expr {$level eq "tru_top" ? 30.0 : 70.0}]
+set patch_hold_target [expr {$level eq "tru_top" ? $hold_margin : $hold_margin / 2.0}]
 for {set round 1} {$round <= 8} {incr round} {
   set points [dict create]
-  foreach pin [hold_endpoints [expr {$hold_margin / 2.0}] $level_dir/reports/eco_hold_endpoints.rpt] {
+  foreach pin [hold_endpoints $patch_hold_target $level_dir/reports/eco_hold_endpoints.rpt] {
     set point [hold_patch_point $pin $patch_setup_floor]
     if {$point eq ""} {
       puts [format "eco: %s left at hold slack %.1f ps, setup slack %.1f ps" \
