@@ -6,6 +6,14 @@ BUILD ?= build
 THREADS ?= 4
 export BUILD THREADS
 
+# Threads of each level's flow stages
+# A stage repeats byte for byte only at a fixed thread count, so each level keeps its own:
+# the partitions' signed-off databases were built with 4, the top's with 8. A stage's
+# script sets its count from THREADS, which the stage template below sets to the level's.
+THREADS_tru_rbuf ?= 4
+THREADS_tru_drain ?= 4
+THREADS_tru_top ?= 8
+
 YOSYS ?= yosys
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
@@ -31,7 +39,7 @@ $(BUILD)/$(1)/$(2).hash: $(4) FORCE
 
 $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).hash
 	@echo "$(1): $(2) started"
-	@LEVEL=$(1) $(5) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
+	@LEVEL=$(1) THREADS=$$(THREADS_$(1)) $(5) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 	@test -s $$@ || { echo "$(1): $(2) wrote no $(3)"; exit 1; }
 	@echo "$(1): $(2) done"
 
@@ -73,17 +81,34 @@ ci:
 
 # Sign-off of every level from a clean build
 # Partitions first, since the top's levels check reads their runs and its IR
-# analysis loads each partition with the power that its run measured. Every run
-# and check is made even after a failure, and the target fails at the end.
+# analysis loads each partition with the power that its run measured. With -j,
+# each partition's run starts once its own views exist, beside the top's flow.
+# Every run and check is made even after a failure: each run's verdict goes to
+# build/verdicts/LEVEL, its output to build/verdicts/LEVEL.log, and the target
+# fails at the end if any run or check failed.
+SIGNOFF_CORES ?= 4
+
+# Arguments: level, prerequisites, a command to run first (the top loads the
+# partitions' power from their runs; a failure there fails the top's verdict).
+define level_signoff
+.PHONY: $(1).signoff
+$(1).signoff: $(2)
+	@mkdir -p $(BUILD)/verdicts
+	@echo "signoff: $(1) started"
+	@if $(3) signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml > $(BUILD)/verdicts/$(1).log 2>&1; \
+	  then echo pass > $(BUILD)/verdicts/$(1); else echo fail > $(BUILD)/verdicts/$(1); fi
+	@grep -E "^(FAIL|OPEN|ERROR)|SIGNOFF" $(BUILD)/verdicts/$(1).log | sed "s/^/signoff: $(1): /" || true
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call level_signoff,$(partition),$(partition).finish $(partition).abstract $(partition).timing_slow $(partition).timing_fast $(partition).timing_typical,)))
+$(eval $(call level_signoff,tru_top,tru_top.finish $(PARTITIONS:%=%.signoff),$(MAKE) --no-print-directory tru_top.power_load &&))
+
 .PHONY: signoff
-signoff: finish abstract
+signoff: $(LEVELS:%=%.signoff)
 	@status=0; \
-	for level in $(PARTITIONS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml || status=1; \
-	done; \
-	$(MAKE) tru_top.power_load || status=1; \
-	echo "signoff: tru_top"; \
-	signoff run signoff/tru_top.toml || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	for level in $(LEVELS); do \
+	  verdict=$$(cat $(BUILD)/verdicts/$$level 2>/dev/null || echo missing); \
+	  echo "signoff: $$level $$verdict"; \
+	  test "$$verdict" = pass || status=1; \
+	done; \
 	test $$status -eq 0

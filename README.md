@@ -128,9 +128,13 @@ Open (each stands in `signoff/pending` with its figure):
 | `make budget_tables` | writes the per-partition budget tables into the specification from `make checks` and `make tru_top.port_paths` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level; partitions first, then `tru_top` |
+| `make -j3 signoff` | every level from a clean build to its sign-off run (each partition's run starts beside the top's flow), then `make checks`; verdicts in `build/verdicts/`, and the target fails if any run or check fails |
 
-The build goes to `build/`, which you can make a link to a large disk. Threads are pinned with
-`THREADS=N` (default 4).
+The build goes to `build/`, which you can make a link to a large disk. Each level's flow stages
+run at a fixed thread count, since a stage repeats byte for byte only at a fixed count:
+`THREADS_tru_rbuf=4`, `THREADS_tru_drain=4` and `THREADS_tru_top=8` (the counts the figures below
+were built with). `THREADS` (default 4) sets the count of the checks and other scripts, and
+`SIGNOFF_CORES` (default 4) that of each sign-off run.
 
 Tools the project needs: the installed sign-off command `signoff`, Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under
