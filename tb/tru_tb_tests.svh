@@ -269,9 +269,12 @@
 
   // Allocate a slot with nothing to write to the warp, and in the next cycle a slot whose single quad
   // comes gap cycles after its own allocation. The quad must be accepted, the empty slot must retire
-  // without a write, and the second slot must then be written once with its own data.
+  // without a write, and the second slot must then be written once with its own data. The empty slot
+  // can be picked two cycles after its allocation, ahead of the earliest pick of the second slot, so
+  // an idle unit writes the second slot at the earliest cycle after its quad.
   task automatic check_quad_behind_empty(input int warp, input int gap);
     int slot;
+    longint quad_cycle;
     longint writes_before;
     longint retired_before;
     longint retired_after;
@@ -301,10 +304,12 @@
     qr_quad = 3'd1;
     qr_data = tru_stimulus::random_quad();
     qr_valid = gap == 0;
+    quad_cycle = cycle;
     for (int step = 0; step < gap; step++) begin
       @(core_drive_event);
       alloc_valid = 1'b0;
       qr_valid = step == gap - 1;
+      quad_cycle = cycle;
     end
     @(core_drive_event);
     alloc_valid = 1'b0;
@@ -312,10 +317,13 @@
     alloc_manual = 0;
     quad_manual = 0;
 
-    // wait for the one write, then compare the retired count
+    // wait for the one write, then compare its cycle and the retired count
     start = cycle;
     while (writes_seen == writes_before && cycle - start < 100)
       wait_cycles(1);
+    check(writes_seen == writes_before + 1 && last_write_cycle == quad_cycle + QUAD_TO_WRITE,
+          $sformatf("order: warp %0d, slot %0d behind an empty slot with its quad %0d cycles after the allocation, written in cycle %0d, %0d expected",
+                    warp, slot, gap, last_write_cycle, quad_cycle + QUAD_TO_WRITE));
     wait_cycles(20);
     check(writes_seen == writes_before + 1,
           $sformatf("order: warp %0d, slot %0d behind an empty slot with its quad %0d cycles after the allocation, %0d writes seen, 1 expected",
