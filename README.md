@@ -147,7 +147,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flo
 | `rtl/` | the RTL, one module per file; `rtl/tru_defs.vh` sets `TRU_SLOTS` |
 | `sim/` | behavioural models of the two SRAM macros |
 | `model/` | the reference model used by the testbench, and the Murphi models |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and a bench of the return-buffer partition at its own pins |
 | `constraints/` | SDC of each level, with the mode taken from `SIGNOFF_MODE` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's floorplan |
 | `scripts/` | the project's own checks and the CI script |
