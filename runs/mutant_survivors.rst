@@ -17,8 +17,7 @@ completion comes no earlier than the refill. The delay shows only behind a
 slot with nothing to write, which the specification (Quad write path) lets
 the unit pick two cycles after its allocation. A slot allocated in the next
 cycle, with its quad in its own allocation cycle, is then written one cycle
-later than the earliest write after that quad.
-The order run now requires that slot's write at exactly 16 cycles after its
+later than the earliest write after that quad. The order run now requires that slot's write at exactly 16 cycles after its
 quad, as it already did for a lone slot. With the mutant applied by hand::
 
    BENCH FAIL cycle 5149: order: warp 11, slot 1 behind an empty slot with its quad 0 cycles after the allocation, written in cycle 5149, 5148 expected
@@ -29,9 +28,9 @@ Return-buffer partition at its own pins
 ``tru_rbuf`` is tested where it stands, by the top's bench, which sees only
 the top's ports. Its five survivors change the partition's own pins: 95, 100
 and 108 raise ``rs_valid`` in the first cycles after a reset without a read,
-and 90 and 103 write the held lane into the macros on a ``wc_commit`` that
-follows a cycle with ``wr_valid`` low, which the interface (Partition ports,
-``tru_rbuf``) says is ignored. Inside the top neither reaches a port. The
+and 90 and 103 write the held lane into the macros on a ``wc_commit`` two
+cycles after a cycle with ``wr_valid`` low, which the interface (Partition
+ports, ``tru_rbuf``) says is ignored. Inside the top neither reaches a port. The
 drain raises ``wc_commit`` only for a quad that it has accepted, and it
 captures return data on every ``rs_valid`` but assembles a register only on
 its own fixed schedule, from a capture made at the edge just before.
