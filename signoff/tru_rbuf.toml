@@ -46,3 +46,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# the partition's own bench, which checks rs_valid and the stored lanes at its pins
+[[extra_bench]]
+top = "tru_rbuf_tb"
+files = ["model/tru_model.sv", "tb/tru_rbuf_tb.sv"]
+inc = ["tb", "model"]
+plusargs = ["+test=traffic", "+test=reset"]
