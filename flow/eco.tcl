@@ -133,15 +133,17 @@ proc save_eco {violations} {
 # they were.
 set rerouted [expr {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "reroute"}]
 
-# Repeat rounds at the top
+# Repeat rounds
 #
-# The top's routed nets that a round reroutes can change hold by 10 ps or
-# more, and a repair here sees no wire on the nets that it creates. So the
-# top's ECO checks its own result after extraction and, while hold or slew
-# still misses, runs another round on its own database in a new session, up
-# to three rounds in all.
+# The routed nets that a round reroutes can change hold by 10 ps or more,
+# and a repair here sees no wire on the nets that it creates. So the ECO
+# checks its own result after extraction and, while hold or slew still
+# misses, runs another round on its own database in a new session, up to
+# three rounds in all. The top needed them first; the drain, rebuilt from
+# scratch with 4 threads, came out of one round with hold -1.1 ps at FF and
+# one scan link at 333 ps of slew.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_rounds [expr {$level eq "tru_top" ? 3 : 1}]
+set eco_rounds 3
 if {$rerouted} {
   # The top routes its H-tree branches first, in a session of their own, as
   # its routing stage does
