@@ -106,7 +106,7 @@ proc save_eco {violations} {
   puts [format "eco: slow setup wns %.1f ps tns %.1f ps with scan_en at 0" $setup_wns $setup_tns]
   puts [format "eco: round %d done in %d s, %d violations, fast hold wns %.1f ps, %d slew misses" \
     $::eco_round [expr {[clock seconds] - $stage_start}] $violations $hold_wns $slew_misses]
-  if {($hold_wns < 0 || $slew_misses > 0) && $::eco_round < $::eco_rounds} {
+  if {($hold_wns < 0 || $setup_wns < 0 || $slew_misses > 0) && $::eco_round < $::eco_rounds} {
     global build threads
     file copy -force $level_dir/reports/eco.rpt $level_dir/reports/eco_round$::eco_round.rpt
     exec env -u ECO_PHASE LEVEL=$level BUILD=$build THREADS=$threads ECO_ROUND=[expr {$::eco_round + 1}] \
@@ -137,11 +137,12 @@ set rerouted [expr {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "rero
 #
 # The routed nets that a round reroutes can change hold by 10 ps or more,
 # and a repair here sees no wire on the nets that it creates. So the ECO
-# checks its own result after extraction and, while hold or slew still
-# misses, runs another round on its own database in a new session, up to
-# three rounds in all. The top needed them first; the drain, rebuilt from
-# scratch with 4 threads, came out of one round with hold -1.1 ps at FF and
-# one scan link at 333 ps of slew.
+# checks its own result after extraction and, while hold, setup (with
+# scan_en at 0) or slew still misses, runs another round on its own database
+# in a new session, up to three rounds in all. The top needed them first; the
+# drain, rebuilt from scratch with 4 threads, came out of one round with hold
+# -1.1 ps at FF and one scan link at 333 ps of slew, and a rebuilt top came
+# out of its second round with setup -0.9 ps.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds 3
 if {$rerouted} {
