@@ -566,8 +566,9 @@ net; the wire is the half perimeter of the two nets' pins, the hub net counted w
 
 The tap spread, late at one tap against early at another with the common path
 removed, is 7.8 ps at SS and 7.4 ps at FF (``u_rbuf1`` late against ``u_rbuf2``
-early), against 20 ps. The top's register skew is 121.3 ps at SS against 100 ps and
-86.9 ps at FF: the groups are matched by their means, not within a group (open).
+early), against 20 ps. The top's register skew was 121.3 ps at SS against 100 ps and
+86.9 ps at FF with the groups matched by their means alone. With the cluster pads
+described below, a rebuilt top reads 90.8 ps at SS and 78.3 ps at FF.
 The tree's own nets are held to M6 and M7 under the rule ``htree_rule``; the leaf
 trees below the top's two leaf taps route on the signal layers. The branch net from
 ``htree_centre`` and the two hub nets are routed in detail before any other net of the
@@ -610,7 +611,11 @@ group, the free registers and those behind each clock gate, is brought to the
 partitions' register arrival (the tap arrival plus the partition's own insertion) by
 pad buffers in front of its clock gate or leaf tap, once with placement estimates
 after the tree and once more with the global routes, since the first routed top came
-out with groups up to 42 ps early and 26 ps late against the estimate.
+out with groups up to 42 ps early and 26 ps late against the estimate. The tree builder
+can also hang a few registers on a buffer high up in a group's tree, well ahead of the
+rest (two registers 43 ps ahead of the next earliest cluster on one build). Every
+register cluster whose mean comes more than 50 ps ahead of all the top's registers
+therefore gets pad buffers of its own, up to that mean.
 
 The drain's internal latency is matched to that of ``tru_rbuf``, so equal tap arrivals
 give equal arrivals at the port registers. The partitions' trees balance levels across

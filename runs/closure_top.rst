@@ -370,8 +370,8 @@ Slack failed only because nothing failed under its pending row for hold any more
 +25.6 ps, hold +4.1 ps). With the row gone, the whole run (``--record``) again ends::
 
     SIGNOFF OPEN tru_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
- Electrical
-is open on the 10 slew pins at FF (worst 330.3 ps). Levels passed. Clock report of this
+
+Electrical is open on the 10 slew pins at FF (worst 330.3 ps). Levels passed. Clock report of this
 build: tap spread 6.0 ps at SS and 5.3 ps at FF, insertion 457.6 ps, register skew
 126.9 ps at SS (93.5 ps at FF) against 100 ps.
 
@@ -382,3 +382,130 @@ partition boundary's hold met (worst +19.1 ps at FF). The reset branch took the
 ``build/checks``, because their final databases had been touched after their sign-off
 runs wrote the netlists that flat timing prefers, and reported -186.6 ps; the loader now
 fails on a written netlist older than its database.
+
+Scan enable slew
+~~~~~~~~~~~~~~~~
+
+The 10 slew pins all hung on ``net5856``: a BUFx24 beside the quad input registers drove
+79 SE pins and buffer inputs over 28 x 7 um with 91 um of routed wire, 48 um of it on M3
+and 28 um on M2. Its output slew was 21 ps, and the wire took the far pins to 330.3 ps
+at FF::
+
+    wire5857/Y    ^ 19.12:21.29 v 17.37:19.61
+    clone3029/A   ^ 280.79:330.28 v 273.86:329.76
+
+``repair_design`` buffers a net by its own wire estimate, under which the net stood
+below the limit, so three rounds left it alone. The ECO stage now splits, before its
+repair, each net with more than 16 loads whose extracted slew exceeds the limit less
+15%: its loads go in order along the longer side of their box into equal groups, each
+behind a BUFx4f at its centre (``flow/tru_top/slew_split.tcl``). One more round on the
+top of 2606ba0 (``ECO_ROUND=2``, 8 threads, in a scratch build) split ``net5856`` into
+five groups and routed with 0 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top of 2606ba0
+     - slew pins over 320 ps (FF)
+     - worst slew
+     - setup (SS)
+     - hold (FF)
+   * - ECO rounds 1 to 3
+     - 10
+     - 330.3 ps
+     - +25.6 ps
+     - +4.1 ps
+   * - with the split round
+     - 0
+     - 294.1 ps (SS)
+     - +25.6 ps
+     - +4.1 ps
+
+Finished from it, the top's whole sign-off run ended ``SIGNOFF FAIL ... failed:
+electrical`` only because nothing failed under the pending row any more; with the row
+removed it ended ``SIGNOFF PASS tru_top: 29 passed`` (``runs/signoff_tru_top.rst``).
+The three levels now each have SIGNOFF PASS, on three different commits' builds.
+
+Flat hold
+~~~~~~~~~
+
+Flat timing read the top's quad input registers 6.5 ps worse than the top's own run
+(-2.4 ps against +4.1 ps at FF), and the ECO stage mended hold endpoints only to half
+its 8 ps margin. At the top it now mends them to the whole margin. Flat timing of the
+signed-off top above, which still had the old target, reads as before: setup -6.4 ps
+(``u_drain/new_quads[5]``), hold -2.4 ps.
+
+The top rebuilt on the new drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt from synthesis at 8 threads in a scratch build, on the drain of
+2606ba0 and the return buffer of 310c5a7, with the flow of 51bae0f (split, whole-margin
+hold target, and one more balance step). Its register skew had come from two
+``return_first_data`` registers that the tree builder hung on the first-level buffer
+below the gate of ``u_return3_first``, clocked at 330.8 ps while the next earliest
+cluster was at 373.6 ps and the latest at 457.6 ps. The routing stage's group balance
+moves only each group's mean, so it now also pads every register cluster whose mean
+comes more than 50 ps ahead of all the top's registers (``leaf_balance.tcl``)::
+
+    balance: 2 registers on clknet_1_0__leaf_u_return3_first.data_clk at 338.5 ps against 425.9 ps for all, 3 pads, now 427.5 ps
+
+The ECO stage ran two rounds by itself (setup -3.9 ps and hold -7.0 ps after round 1,
+setup -0.9 ps and hold +6.9 ps after round 2, scan_en at 0, flow extraction). It then
+stopped, since it repeated a round only on hold or slew. It now repeats on a setup
+miss too, and a third round, started by hand with that stage (``ECO_ROUND=3``), ended
+with setup +6.4 ps and hold +8.4 ps. Finished from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top of 2606ba0, signed off
+     - rebuilt top
+     - limit
+   * - register skew, SS / FF
+     - 126.9 / 93.5 ps
+     - 90.8 / 78.3 ps
+     - 100 ps
+   * - tap spread, SS / FF
+     - 6.0 / 5.3 ps
+     - 5.8 / 5.1 ps
+     - 20 ps
+   * - flat setup, SS
+     - -6.4 ps (``u_drain/new_quads[5]``)
+     - -2.9 ps (``alloc_slot[1]`` output), -0.5 ps (``counters[183]``)
+     - 0 ps
+   * - flat hold, FF
+     - -2.4 ps
+     - +0.2 ps
+     - 0 ps
+   * - hold buffers
+     - 8.95%
+     - **10.50%**
+     - under 10%
+
+The rebuilt top has 2,771 hold buffers against 2,338. The routing stage's second hold
+repair, after legalization, put in 448 (33 on the earlier build), most of them on the
+``return_first_data`` registers that capture the return buffers' outputs (634 buffers
+against 420): legalization over 60 um had left 116 ps of negative hold at FF where the
+earlier build had 2.6 ps. The hold-buffer share is therefore open on this build.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+A fresh clone of ef5acbf with an empty build started ``make -j3 THREADS=4
+tru_rbuf.finish tru_drain.finish abstract tru_top.synth``. Its return buffer came out
+byte for byte as the signed-off one (``route.odb``, ``eco.odb``, ``final.odb`` and the
+views; the GDS differs only in its time stamp). Its drain did not: the drain's placement
+was the same, but its clock tree stage, run here at 4 threads where the signed-off
+drain had 8 up to routing, wrote a different database. One ECO round then left hold
+-1.1 ps at FF and a scan link (``captured[252]`` of return port 0 to an INVx1 40 um
+away) at 333.1 ps of slew, and that drain's sign-off failed electrical while slack
+passed. Each level's thread count is now pinned in the makefile, and the ECO stage
+repeats its round at every level while hold, setup or slew misses.
+
+The clone was brought forward with ``git pull`` whenever no stage that reads a changed
+file was running, and ``make -j3 SIGNOFF_CORES=3 signoff`` was started at 0ef5ef6. A
+stage reruns when the content of its inputs changes, so that run rebuilds the ECO
+stages and everything after them, and takes the earlier stages, whose inputs are the
+same at ef5acbf and 0ef5ef6, as they were. The return buffer's sign-off run in it ended
+``SIGNOFF PASS tru_rbuf: 29 passed``.

@@ -393,3 +393,23 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - The top rebuilt with its H-tree branches routed first
+   * - ``tru_top``
+     - 2606ba0
+     - one more ECO round with the net split of 21527e4 (8 threads, scratch build): ``net5856`` split into five groups, 0 markers; finished; whole sign-off with the electrical row removed: SIGNOFF PASS
+     - +25.6 ps
+     - 0 ps
+     - +4.1 ps
+     - 0
+     - 0
+     - 
+     - Scan enable slew
+   * - ``tru_drain``
+     - ef5acbf
+     - clean checkout, all stages at 4 threads (the signed-off drain had 8 up to routing): the clock tree stage came out different; one ECO round left hold -1.1 ps and one scan link at 333 ps of slew; its sign-off: electrical failed, slack passed
+     - +15.5 ps (flow)
+     - 
+     - -1.1 ps (flow)
+     - 0
+     - 0
+     - 
+     - Clean checkout

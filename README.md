@@ -11,40 +11,42 @@ L-shaped outline notched around the neighbouring texture L1 data array.
 
 ![Routed top level](runs/pictures/tru_top_final.png)
 
-The design is **not signed off**. `tru_rbuf` and `tru_drain` have SIGNOFF PASS; the top's
-whole sign-off run reads SIGNOFF OPEN, missing only on slew (10 pins of the scan enable tree, worst 330.3 ps
-against 320 ps), with setup, hold and levels passing. Every miss stands in
+Each level has SIGNOFF PASS, on builds of different commits: `tru_rbuf` built at 310c5a7
+(rebuilt byte for byte from a clean checkout at 0ef5ef6, where its sign-off passed
+again), `tru_drain` finished from its ECO stage at 2606ba0, and the top routed at 2606ba0
+and finished after one more round of its ECO stage with the net split of 21527e4. The
+design is **not released**: one `make signoff` from a clean checkout has not yet run to
+its end, and three project checks stay open on these builds (the top's register skew,
+flat timing, and the hold-buffer share of a rebuilt top). Every open item stands in
 `signoff/pending`.
 
 ## Targets and results
 
-Figures come from `tru_rbuf` built at commit 310c5a7 (finished from its ECO stage),
-`tru_drain` finished from its ECO stage at commit 2606ba0, and the top rebuilt from its
-placement at 2606ba0 and finished from its ECO stage: round 1 ran with the committed
-stage less its scan-enable slew repair and repeat rounds, rounds 2 and 3 with the
-committed stage, started by hand (the top's placement, tree and routing read
-the drain views of 0b757b8, whose LEF is the same). `runs/runs.rst` names each run,
-`runs/signoff.csv` holds the recorded sign-off figures, and `runs/closure_top.rst`
-records the top and the drain. Setup is read at SS 0.63 V 100 C and hold at FF, with 5%
-OCV, from extracted parasitics. Every figure that involves the SRAM macros rests on
-their typical-only, abstract views and is an estimate.
+Figures come from the three signed-off builds above unless a row says otherwise. "Rebuilt
+top" is the top rebuilt from synthesis with the flow of 0ef5ef6 on the same partitions
+(8 threads, scratch build; `runs/closure_top.rst`, "The top rebuilt on the new drain"),
+which has not been signed off whole. `runs/runs.rst` names each run, `runs/signoff.csv`
+holds the recorded sign-off figures, and `runs/closure_top.rst` records the top and the
+drain. Setup is read at SS 0.63 V 100 C and hold at FF, with 5% OCV, from extracted
+parasitics. Every figure that involves the SRAM macros rests on their typical-only,
+abstract views and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 909 ps | `tru_rbuf` +5.5 ps; `tru_drain` +7.1 ps; top +25.6 ps; flat **-6.4 ps** (1 endpoint in the drain, `new_quads[5]`) | sign-off runs, flat timing |
-| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +1.8 ps; `tru_drain` +5.6 ps; top +4.1 ps; flat **-2.4 ps** (the top's quad input registers); across partition boundaries +19.1 ps | sign-off runs, flat timing |
+| core clock, setup | 909 ps | `tru_rbuf` +5.5 ps; `tru_drain` +7.1 ps; top +25.6 ps; flat **-6.4 ps** (1 endpoint in the drain, `new_quads[5]`); rebuilt top, flat **-2.9 ps** (`alloc_slot[1]` output) | sign-off runs, flat timing |
+| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +1.8 ps; `tru_drain` +5.6 ps; top +4.1 ps; flat **-2.4 ps** (the top's quad input registers); rebuilt top, flat +0.2 ps; across partition boundaries +19.1 ps | sign-off runs, flat timing |
 | AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 7.8 ps, clocked at 419 ps mean against 395 ps for `clk` at SS | top sign-off, clock report |
 | modes | func and shift | both timed at SS, TT and FF at every level | sign-off runs |
 | port budgets | qr 365, alloc 410/455, rf_busy 410, rf_wr 455, AXI 820 ps | written in the SDC; the sdc check passes at every level; per-partition tables with flat slack in the specification, "Partition port budgets" | sign-off runs, flat timing |
 | starting utilization | 52% / 55% | 52.1% / 55.0% | design metrics script |
 | channels between partitions | at most 12 um | 12.000 um widest of six on the routed top | design metrics script |
-| SLVT share | at most 32% | 2.8% / 2.3% / 3.3% | design metrics script |
+| SLVT share | at most 32% | 2.8% / 2.3% / 3.4% | design metrics script |
 | static IR drop | 0.5% partition, 2.5% top | `tru_rbuf` 0.45%; `tru_drain` 0.45%; top 1.28% (VDD) and 1.58% (VSS) with the partitions at their planned load | sign-off runs |
 | insertion delay | at most 595 ps | 457.6 ps to the top's registers, late-derated at SS; the drain 322.4 ps | clock report script |
-| skew | at most 100 ps | `tru_rbuf` 77.1 ps, `tru_drain` 56.0 ps; the top's registers **126.9 ps** at SS (93.5 ps at FF); through both levels not measured on this build | clock report script |
+| skew | at most 100 ps | `tru_rbuf` 77.1 ps, `tru_drain` 56.0 ps; the top's registers **126.9 ps** at SS (93.5 ps at FF); rebuilt top 90.8 ps at SS, 78.3 ps at FF; through both levels not measured on these builds | clock report script |
 | tap spread | at most 20 ps, late against early | 6.0 ps at SS, 5.3 ps at FF | clock report script |
 | clock slew at TT | 60 ps | top 52.4 ps | top sign-off |
-| hold buffers | under 10% of cell area | 5.08% / 8.91% / 9.21% | design metrics script |
+| hold buffers | under 10% of cell area | 5.08% / 8.91% / 8.95%; rebuilt top **10.50%** | design metrics script |
 | outline | 6,830 / 9,520 / 59,800 um2 | 6,763 / 9,400 / 59,605 um2 | sign-off goals |
 | throughput | 0.98 quads and 0.98 registers per cycle | 1.00 and 1.00 | bench run test=workload |
 | power at TT, full rate | | 94.7 mW (82.8 mW in the partitions at their planned macro power) | top sign-off |
@@ -61,56 +63,46 @@ Closed:
   with rows A1 to A4 from the review of the accept-station change.
 - The quad-accept notice is registered in a station beside the drain and the commit
   station is gone, so the quad write path keeps its a+5 write and the read after write
-  has three cycles of margin; the drain's constant `ev_error[0]` is gone, the range
-  check being built in the top only below 64 slots. Reference model, Murphi models
-  (`make model`) and the testbench follow; ten bench runs pass with 100% line and
-  branch coverage at every level.
-- `tru_rbuf`: SIGNOFF PASS (`runs/closure_partitions.rst`), with its macros mirrored so
-  that their clock and address pins face the logic, and its own checks pass.
-- The top is routed with no router marker on the new partitions and H-tree, and its
-  whole sign-off run passes every check but slack, electrical and levels: setup, clocks,
-  IR, DRC, LVS, routing, equivalence, gate simulation, mutants, crossings and the rest
-  (`runs/signoff_tru_top.rst`). Three causes stopped or spoiled the builds before it,
-  each fixed at its cause (`runs/closure_top.rst`): a leaf-tree net's spacing rule that
-  overflowed one global-route tile, a leaf net 153 um long that broke the clock slew
-  limit, and a crash after the leaf balance removed a pad buffer.
+  has three cycles of margin. The drain's constant `ev_error[0]` is gone, and the range
+  check is built in the top only below 64 slots. Reference model, Murphi models
+  (`make model`) and the testbench follow. Ten bench runs pass with 100% line and
+  branch coverage at every level, and `tru_rbuf` has a bench of its own at its pins.
+- SIGNOFF PASS at every level: `tru_rbuf` (`runs/closure_partitions.rst`), `tru_drain`
+  (from its ECO stage with 20 ps of setup margin) and the top (`runs/signoff_tru_top.rst`).
+  The top's last electrical miss, slew up to 330.3 ps on one 79-load scan enable net
+  whose routed wire the repair's estimate did not see, is fixed by the ECO stage, which
+  now splits such nets (`runs/closure_top.rst`, "Scan enable slew").
 - The H-tree: taps within 7.8 ps late against early at SS and 7.4 ps at FF, against
-  42.0 ps and 34.4 ps on the first tree; each branch's wire and unshared delay are in
-  the specification's section "Clock tree".
+  42.0 ps and 34.4 ps on the first tree. Its branches are routed ahead of every other
+  net, and each branch's wire and unshared delay are in the specification's section
+  "Clock tree". Each partition's `rst_n` has a branch of its own.
+- The post-route ECO stage (`flow/eco.tcl`) finishes every level, and repeats its
+  round, up to three, while hold, setup or slew misses.
 - Flat timing in `func` and `shift` at SS and FF (`make flat_sta`), with slack through
   every partition bus, and one budget table per partition in the specification
   (`scripts/budget_tables.py`); excerpts in `runs/flat/`.
-- The allocation ports: each passes one buffer of the top's own, and sign-off's port
-  buffer item passes.
 - `make handoff` builds the hand-off views (`doc/integration.rst`, "Hand-off views").
-- CI (`bash .ci/run`) passed in a fresh clone with an empty build at commit 6f4166e
+- Mutant survivors: of the nine that the sign-off runs reported, one is caught by the
+  top's bench and five by the return buffer's own bench, and three change nothing at the
+  ports under any input that the specification allows (`runs/mutant_survivors.rst`).
+- CI (`bash .ci/run`) passed in a fresh clone with an empty build at commit ef5acbf
   (9 passed).
 
-Closed in the last session (`runs/closure_top.rst`):
-- `tru_drain`: SIGNOFF PASS, from its ECO stage with 20 ps of setup margin.
-- The top's first look on the new drain (setup -101 ps, hold -53 ps) came from the
-  H-tree's west branch detouring over 351 um at the second global route, not from the
-  event counters: the routing stage now routes the H-tree's fixed branches first.
-- Each partition's `rst_n` has a branch of its own; flat setup went from -57.2 ps to
-  -6.4 ps.
-- The top has a post-route ECO stage (`flow/eco.tcl`, up to three rounds); the top now
-  finishes from it: hold +4.1 ps, levels pass.
-
 Open (each stands in `signoff/pending` with its figure):
-- The top: slew over 320 ps on 10 pins of one 80-pin scan enable net (worst 330.3 ps at
-  FF), which three ECO rounds left as it was. The top's whole sign-off run reads SIGNOFF OPEN
-  (28 passed; open: electrical).
-- The top's register skew 126.9 ps at SS against 100 ps (the leaf balance matches the
-  groups' means, not the spread inside a group).
-- Flat timing: setup -6.4 ps on one drain endpoint, hold -2.4 ps on the top's quad
-  input registers.
+- The signed-off top's register skew is 126.9 ps at SS against 100 ps. A top rebuilt
+  with the routing stage's new cluster pads reads 90.8 ps, not yet on a build from a
+  clean checkout.
+- Flat timing of the signed-off top: setup -6.4 ps on one drain endpoint, hold -2.4 ps
+  on the top's quad input registers. The rebuilt top: hold +0.2 ps, setup -2.9 ps on
+  the `alloc_slot[1]` output. The top's own sign-off, which reads the partitions
+  through their timing views, passes both.
+- The rebuilt top has 10.50% of its cell area in hold buffers against under 10%.
+- A clean-checkout `make -j3 SIGNOFF_CORES=3 signoff` at 0ef5ef6 is under way
+  (`runs/closure_top.rst`, "Clean checkout"); its drain is rebuilt at 4 threads,
+  where the signed-off drain's early stages ran at 8. Release 1.0 has not been made.
 - The global router drops the wires of the routed H-tree branches during the routing
-  stage's repair, with their pins and cells unchanged; the stage puts a copy back, and
+  stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
-- The top was built on the drain views of 0b757b8 up to routing; its rebuild on the
-  drain of 2606ba0 from a clean build is outstanding.
-- `make signoff` has not been run from a clean checkout with this flow, and release
-  1.0 has not been made.
 
 ## Using the repository
 
