@@ -483,6 +483,11 @@ with setup +6.4 ps and hold +8.4 ps. Finished from it:
      - **10.50%**
      - under 10%
 
+The rebuilt top's whole sign-off run (``-j 4``, with the partitions' signed-off runs)
+ended ``SIGNOFF PASS tru_top: 29 passed``, with setup +6.4 ps at SS, hold +6.7 ps at FF,
+clock slew 30.3 ps at TT and port skew 30.5 ps. Its figures were not recorded in
+``runs/signoff.csv``, which keeps those of the top above.
+
 The rebuilt top has 2,771 hold buffers against 2,338. The routing stage's second hold
 repair, after legalization, put in 448 (33 on the earlier build), most of them on the
 ``return_first_data`` registers that capture the return buffers' outputs (634 buffers

@@ -413,3 +413,13 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Clean checkout
+   * - ``tru_top``
+     - 51bae0f
+     - rebuilt from synthesis on the drain of 2606ba0 (8 threads, scratch build), with the cluster pads; ECO rounds 1 and 2 by the stage, round 3 by hand with the stage of 0ef5ef6; finished; whole sign-off: SIGNOFF PASS; register skew 90.8 ps; hold buffers 10.50%
+     - +6.4 ps
+     - 0 ps
+     - +6.7 ps
+     - 0
+     - 0
+     - 
+     - The top rebuilt on the new drain

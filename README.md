@@ -25,7 +25,7 @@ flat timing, and the hold-buffer share of a rebuilt top). Every open item stands
 Figures come from the three signed-off builds above unless a row says otherwise. "Rebuilt
 top" is the top rebuilt from synthesis with the flow of 0ef5ef6 on the same partitions
 (8 threads, scratch build; `runs/closure_top.rst`, "The top rebuilt on the new drain"),
-which has not been signed off whole. `runs/runs.rst` names each run, `runs/signoff.csv`
+whose whole sign-off run also ended SIGNOFF PASS (setup +6.4 ps, hold +6.7 ps). `runs/runs.rst` names each run, `runs/signoff.csv`
 holds the recorded sign-off figures, and `runs/closure_top.rst` records the top and the
 drain. Setup is read at SS 0.63 V 100 C and hold at FF, with 5% OCV, from extracted
 parasitics. Every figure that involves the SRAM macros rests on their typical-only,
@@ -85,8 +85,8 @@ Closed:
 - Mutant survivors: of the nine that the sign-off runs reported, one is caught by the
   top's bench and five by the return buffer's own bench, and three change nothing at the
   ports under any input that the specification allows (`runs/mutant_survivors.rst`).
-- CI (`bash .ci/run`) passed in a fresh clone with an empty build at commit ef5acbf
-  (9 passed).
+- CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
+  commit a834d95 (9 passed).
 
 Open (each stands in `signoff/pending` with its figure):
 - The signed-off top's register skew is 126.9 ps at SS against 100 ps. A top rebuilt
