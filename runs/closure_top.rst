@@ -514,3 +514,27 @@ stage reruns when the content of its inputs changes, so that run rebuilds the EC
 stages and everything after them, and takes the earlier stages, whose inputs are the
 same at ef5acbf and 0ef5ef6, as they were. The return buffer's sign-off run in it ended
 ``SIGNOFF PASS tru_rbuf: 29 passed``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` ran on a copy of the signed-off state (the top of "Scan enable slew",
+the partitions of 310c5a7 and 2606ba0, their sign-off runs) and wrote all 36 views:
+GDS, LEF, netlists and Liberty at SS, TT and FF of the three levels, SPEF of each level
+at each corner, SDC of each level in ``func`` and ``shift``, and the top's integration
+SDC at each corner (520 MB). Its last step, the manifest, stopped there on ``git
+rev-parse HEAD``, because the copy was not a git checkout, so it has no manifest; in a
+checkout the manifest names the commit.
+
+Skew inside a gated group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the rebuilt top the earliest and latest registers both sit in return groups:
+clusters of ``u_return3_first`` at 377.6 ps, and of ``u_return0_first`` and
+``u_return2_first`` at 462 to 468 ps, all at x = 70 um beside the drain, against a
+mean of 429.2 ps (SS, sign-off parasitics). With placement estimates on the clock tree
+stage's database the same groups spread over only 24 ps and 52 ps, so a balance of
+the clusters inside a group by placement estimates would not see the spread that
+routing gives them. The late clusters also need the most hold buffers, since they
+capture the return buffers' outputs; this is the likely cause of the hold-buffer share
+of 10.50%, and it is not fixed.
