@@ -112,9 +112,10 @@ What is not checked
 No step compares the Liberty views with flat timing of the layout, or the LEF
 abstracts with the GDS. The integration window has not been checked against a
 neighbouring unit. The SPEF files of the TT and FF corners carry the single extraction
-and not a corner-specific one. The block is not signed off: the README lists what the
-sign-off command and the project's own checks found open, and no view here should be
-taken for a signed-off one until the README says so.
+and not a corner-specific one. Each level has passed its sign-off run, but the block is
+not released: the README lists what the project's own checks found open (register skew,
+flat timing and hold-buffer share of the top), and no view here should be taken for a
+released one until the README says so.
 
 Pins
 ====
