@@ -538,3 +538,31 @@ the clusters inside a group by placement estimates would not see the spread that
 routing gives them. The late clusters also need the most hold buffers, since they
 capture the return buffers' outputs; this is the likely cause of the hold-buffer share
 of 10.50%, and it is not fixed.
+
+A trial balanced the clusters inside each group with the global routes: every cluster
+more than 40 ps ahead of its group's latest got pads up to 20 ps from it, and the group
+balance then took pads off the groups' roots (rebuilt top's clock tree database, routing
+stage only, 8 threads, scratch build, not committed). It padded 48 clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing stage
+     - rebuilt top
+     - trial
+   * - register arrivals, late, at SS (flow extraction)
+     - 377.4 to 460.6 ps
+     - 390.4 to 463.2 ps
+   * - hold buffers inserted, first and second repair
+     - 299 and 448
+     - 475 and 238
+   * - hold buffers at the last global route
+     - 10.3%
+     - 10.1%
+   * - setup after routing (SS, scan_en free)
+     - -21.1 ps
+     - -28.7 ps
+
+The spread fell by 10 ps and the hold-buffer share by 0.2 points only, since the groups'
+pads move in steps of about 23 ps and legalization again took hold by up to 25 ps from
+the first repair. It was not kept.
