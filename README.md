@@ -25,8 +25,8 @@ flat timing, and the hold-buffer share of a rebuilt top). Every open item stands
 Figures come from the three signed-off builds above unless a row says otherwise. "Rebuilt
 top" is the top rebuilt from synthesis with the flow of 0ef5ef6 on the same partitions
 (8 threads, scratch build; `runs/closure_top.rst`, "The top rebuilt on the new drain"),
-whose whole sign-off run also ended SIGNOFF PASS (setup +6.4 ps, hold +6.7 ps). `runs/runs.rst` names each run, `runs/signoff.csv`
-holds the recorded sign-off figures, and `runs/closure_top.rst` records the top and the
+whose whole sign-off run also ended SIGNOFF PASS (setup +6.4 ps, hold +6.7 ps).
+`runs/runs.rst` names each run, `runs/signoff.csv` holds the recorded sign-off figures, and `runs/closure_top.rst` records the top and the
 drain. Setup is read at SS 0.63 V 100 C and hold at FF, with 5% OCV, from extracted
 parasitics. Every figure that involves the SRAM macros rests on their typical-only,
 abstract views and is an estimate.
@@ -96,7 +96,9 @@ Open (each stands in `signoff/pending` with its figure):
   on the top's quad input registers. The rebuilt top: hold +0.2 ps, setup -2.9 ps on
   the `alloc_slot[1]` output. The top's own sign-off, which reads the partitions
   through their timing views, passes both.
-- The rebuilt top has 10.50% of its cell area in hold buffers against under 10%.
+- The rebuilt top has 10.50% of its cell area in hold buffers against under 10%, most
+  of them on late register clusters of the gated return groups beside the drain. A
+  trial that balanced the clusters inside each group gained 0.2 points and was not kept.
 - A clean-checkout `make -j3 SIGNOFF_CORES=3 signoff` at 0ef5ef6 is under way
   (`runs/closure_top.rst`, "Clean checkout"); its drain is rebuilt at 4 threads,
   where the signed-off drain's early stages ran at 8. Release 1.0 has not been made.
