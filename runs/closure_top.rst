@@ -513,7 +513,12 @@ file was running, and ``make -j3 SIGNOFF_CORES=3 signoff`` was started at 0ef5ef
 stage reruns when the content of its inputs changes, so that run rebuilds the ECO
 stages and everything after them, and takes the earlier stages, whose inputs are the
 same at ef5acbf and 0ef5ef6, as they were. The return buffer's sign-off run in it ended
-``SIGNOFF PASS tru_rbuf: 29 passed``.
+``SIGNOFF PASS tru_rbuf: 29 passed``. The drain's first ECO round ended as before
+(hold -1.1 ps, one slew pin), its second round stopped on DRT-1231 after 17 changed
+cells, and the whole reroute that then followed in a new session was killed by the
+kernel's out-of-memory handler (12.9 GB resident, beside a routing trial of the top),
+which failed the make. It was started again at bc299fd, whose stage inputs are the same,
+so the drain's ECO stage runs again from its first round.
 
 Hand-off views
 ~~~~~~~~~~~~~~
