@@ -261,9 +261,19 @@ report_stage_timing "cts before repair" $level_dir/reports/cts_pre_repair.rpt
 # the macro inputs with fewer cells than plain buffers. A delay cell goes
 # only where 30 ps of setup slack remain: without that margin three HB4
 # cells on a drain allocation input left it 37 ps short of setup.
+#
+# The top repairs hold only from the routing stage on. Its register clusters'
+# arrivals here, by placement estimates, are not those that the routing
+# stage gives them after its balance with global routes: on a rebuilt top a
+# quad return register was clocked here 170 ps after the return register
+# that feeds it, and 8 ps after it at the routing stage. The hold repair here
+# put in 7.7% of the cell area in delay cells against that spread, which
+# later stages cannot take out.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 25 -verbose
+if {$level ne "tru_top"} {
+  repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 25 -verbose
+}
 
 # Legalize and check
 detailed_placement
