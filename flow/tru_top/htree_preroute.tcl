@@ -44,6 +44,36 @@ set input [expr {[info exists ::env(HTREE_INPUT)] ? $::env(HTREE_INPUT) : "cts.o
 set output [expr {[info exists ::env(HTREE_OUTPUT)] ? $::env(HTREE_OUTPUT) : "cts_htree.odb"}]
 read_db $level_dir/$input
 
+# Drop the access points that an earlier session stored
+#
+# The ECO stage's whole reroute starts from a database that its first
+# session wrote after detailed routing, with 24,523 access points stored.
+# The detailed router here then aborted in free() while it wrote its own
+# access points back (dbITerm::setAccessPoint, rebuilt top, 8 threads); the
+# same database with them removed routed the branches in 109 s. The clock
+# tree checkpoint of the routing stage has none stored, so this changes
+# nothing there.
+set block [ord::get_db_block]
+set stored_points [$block getAccessPoints]
+set pattern_indices [dict create]
+foreach inst [$block getInsts] {
+  dict set pattern_indices [$inst getPinAccessIdx] 1
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach point $stored_points {
+  odb::dbAccessPoint_destroy $point
+}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach index [dict keys $pattern_indices] {
+      $master clearPinAccess $index
+    }
+  }
+}
+puts "htree_preroute: [llength $stored_points] stored access points dropped"
+
 # Route with the routing stage's layers and reductions
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.35
