@@ -8,9 +8,9 @@ export BUILD THREADS
 
 # Threads of each level's flow stages
 # A stage repeats byte for byte only at a fixed thread count, so each level keeps its own.
-# The drain's clock tree stage is the exception: it came out different at 4 and 8 threads,
-# and twice at 4 from the same placement. The drain, whose routing and ECO stages take the
-# longest, runs at 8. A stage's script sets its count from THREADS, which the stage
+# The drain's clock tree stage is the exception: from the same placement it wrote two
+# different databases in two runs at 4 threads, one of them the same as at 8. The drain,
+# whose routing and ECO stages take the longest, runs at 8. A stage's script sets its count from THREADS, which the stage
 # template below sets to the level's.
 THREADS_tru_rbuf ?= 4
 THREADS_tru_drain ?= 8

@@ -571,3 +571,74 @@ stage only, 8 threads, scratch build, not committed). It padded 48 clusters:
 The spread fell by 10 ps and the hold-buffer share by 0.2 points only, since the groups'
 pads move in steps of about 23 ps and legalization again took hold by up to 25 ps from
 the first repair. It was not kept.
+
+Hold repair at the clock tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the rebuilt top's hold buffers came from the clock tree stage, not from
+routing: that stage's hold repair took the share from 0 to 7.7% of the cell area
+(routing stage log, ``global route before repair``). It repaired against the
+arrivals that placement estimates give the top's leaf trees there, which span 322.9
+to 549.9 ps late at SS (``cts_clock.txt``), against 377.4 to 460.6 ps after the
+routing stage's balance with global routes. Its worst path before repair::
+
+    Startpoint: return_first_data[51]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_return0_first.out_valid$_SDFF_PN0_ (rising edge-triggered flip-flop clocked by clk)
+                            380.89  380.89   clock network delay (propagated)
+                            550.94  550.94   clock network delay (propagated)
+                                   -121.59   slack (VIOLATED)
+
+With the routed database and its extraction, the same two clock pins read 448.8 ps
+and 457.1 ps. The top's clock tree stage now repairs setup only, and hold is
+repaired from the routing stage on, after the balance (commit 79dd5a1). The
+partitions' stage is unchanged. A trial from the rebuilt top's placement (flow of
+79dd5a1, 8 threads, scratch build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing stage
+     - rebuilt top
+     - without hold repair at the clock tree stage
+   * - hold buffers at the clock tree stage
+     - 7.7%
+     - 0.0%
+   * - hold buffers inserted, first and second repair
+     - 299 and 448
+     - 1,569 and 134
+   * - hold buffers at the last global route
+     - 10.3%
+     - 6.8%
+   * - setup at the last global route (SS, flow figures)
+     - -9.0 ps
+     - +1.6 ps
+   * - setup and hold after detailed routing (flow extraction)
+     - -21.1 ps, -10.6 ps
+     - +7.9 ps, -9.1 ps
+   * - router markers
+     - 0
+     - 0
+
+The design metrics script on that routed database: ``PASS hold_buffer_area: 1703
+hold buffers, 172.1 of 2532.5 um2 of cell area (6.80%), limit under 10%``. The
+trial's ECO stage went on to its whole reroute (below), and that session was killed
+by the kernel's out-of-memory handler beside the clean checkout's drain ECO, whose
+first session stays resident (12.5 GB) while its reroute session runs (14.2 GB); the
+trial was not finished. The top of the clean checkout carries the change.
+
+The ECO's whole reroute at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On that trial the ECO's incremental route stopped on DRT-1231 (125 changed cells, 743
+nets touched), and the session that routes the level whole aborted at once in the
+H-tree branch routing::
+
+     8# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+     9# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+    Error: eco.tcl, 208 child killed: SIGABRT
+
+Its database held the 24,523 access points that the first session had stored. The
+same database with them dropped routed the branches in 61 s, so
+``flow/tru_top/htree_preroute.tcl`` now drops stored access points first (commit
+fba2576); on the routing stage's clock tree checkpoint, which stores none, it writes
+the same database byte for byte. The trial's reroute then ran past the branches.

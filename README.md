@@ -126,7 +126,7 @@ Open (each stands in `signoff/pending` with its figure):
 
 The build goes to `build/`, which you can make a link to a large disk. Each level's flow stages
 run at a fixed thread count, since a stage repeats byte for byte only at a fixed count:
-`THREADS_tru_rbuf=4`, `THREADS_tru_drain=8` and `THREADS_tru_top=8` (the drain's clock tree stage came out different twice at the same count). `THREADS` (default 4) sets the count of the checks and other scripts, and
+`THREADS_tru_rbuf=4`, `THREADS_tru_drain=8` and `THREADS_tru_top=8` (the drain's clock tree stage wrote two different databases in two runs at 4 threads). `THREADS` (default 4) sets the count of the checks and other scripts, and
 `SIGNOFF_CORES` (default 4) that of each sign-off run.
 
 Tools the project needs: the installed sign-off command `signoff`, Yosys with `read_slang`,
