@@ -423,3 +423,13 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - The top rebuilt on the new drain
+   * - ``tru_top``
+     - 79dd5a1
+     - trial from the rebuilt top's placement without hold repair at the clock tree stage (8 threads, scratch build): routed with 0 markers, hold buffers 6.80% against 10.3%; ECO's whole reroute aborted in the branch routing (fixed in fba2576), then killed for memory beside the clean checkout's drain ECO; not finished
+     - +7.9 ps (flow)
+     - 0 ps
+     - -9.1 ps (flow)
+     - 0
+     - 0
+     - 
+     - Hold repair at the clock tree stage
