@@ -433,3 +433,13 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Hold repair at the clock tree stage
+   * - all levels
+     - fc047bb
+     - release 1.0: clean checkout, ``make -j3 SIGNOFF_CORES=3 signoff`` (last start at e9c7012; stage inputs checked equal to fc047bb's); SIGNOFF PASS at every level, also with ``--release``; project checks pass but flat timing (setup -9.7 ps, hold -5.0 ps); top hold buffers 7.35%, register skew 87.6 ps
+     - +5.5 / +7.1 / +7.5 ps
+     - 0 ps
+     - +1.8 / +5.6 / +0.5 ps
+     - 0
+     - 0
+     - 
+     - Release 1.0 (``runs/release_1.0.rst``)

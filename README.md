@@ -11,45 +11,43 @@ L-shaped outline notched around the neighbouring texture L1 data array.
 
 ![Routed top level](runs/pictures/tru_top_final.png)
 
-Each level has SIGNOFF PASS, on builds of different commits: `tru_rbuf` built at 310c5a7
-(rebuilt byte for byte from a clean checkout at 0ef5ef6, where its sign-off passed
-again), `tru_drain` finished from its ECO stage at 2606ba0, and the top routed at 2606ba0
-and finished after one more round of its ECO stage with the net split of 21527e4. The
-design is **not released**: one `make signoff` from a clean checkout has not yet run to
-its end, and three project checks stay open on these builds (the top's register skew,
-flat timing, and the hold-buffer share of a rebuilt top). Every open item stands in
-`signoff/pending`.
+**Release 1.0** is the build of commit fc047bb from a clean checkout
+(`runs/release_1.0.rst`). The sign-off command gives SIGNOFF PASS at every level, both
+in `make signoff` and with the release bars (`--release`): `tru_rbuf` 29 passed,
+`tru_drain` 29 passed, `tru_top` 30 passed. The project's own flat timing check fails
+on that build (setup -9.7 ps at SS in the drain behind an `alloc_lanes` input, hold
+-5.0 ps at FF on the top's registers behind one return buffer's outputs), so `make
+signoff` ended with exit status 1 and **the design is not signed off**. Every other
+project check passes. The open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the three signed-off builds above unless a row says otherwise. "Rebuilt
-top" is the top rebuilt from synthesis with the flow of 0ef5ef6 on the same partitions
-(8 threads, scratch build; `runs/closure_top.rst`, "The top rebuilt on the new drain"),
-whose whole sign-off run also ended SIGNOFF PASS (setup +6.4 ps, hold +6.7 ps).
-`runs/runs.rst` names each run, `runs/signoff.csv` holds the recorded sign-off figures, and `runs/closure_top.rst` records the top and the
-drain. Setup is read at SS 0.63 V 100 C and hold at FF, with 5% OCV, from extracted
+Every figure comes from release 1.0 (`runs/release_1.0.rst`): the sign-off runs of
+`make signoff`, and `make checks` on the same build. `runs/runs.rst` names each run
+that decided something, and `runs/closure_top.rst` records the top and the drain.
+Setup is read at SS 0.63 V 100 C and hold at FF, with 5% OCV, from extracted
 parasitics. Every figure that involves the SRAM macros rests on their typical-only,
 abstract views and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 909 ps | `tru_rbuf` +5.5 ps; `tru_drain` +7.1 ps; top +25.6 ps; flat **-6.4 ps** (1 endpoint in the drain, `new_quads[5]`); rebuilt top, flat **-2.9 ps** (`alloc_slot[1]` output) | sign-off runs, flat timing |
-| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +1.8 ps; `tru_drain` +5.6 ps; top +4.1 ps; flat **-2.4 ps** (the top's quad input registers); rebuilt top, flat +0.2 ps; across partition boundaries +19.1 ps | sign-off runs, flat timing |
-| AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 7.8 ps, clocked at 419 ps mean against 395 ps for `clk` at SS | top sign-off, clock report |
+| core clock, setup | 909 ps | `tru_rbuf` +5.5 ps; `tru_drain` +7.1 ps; top +7.5 ps; flat **-9.7 ps** (`u_drain/new_quads[5]` from `alloc_lanes[20]`) and **-1.1 ps** (`alloc_slot[1]` output) | sign-off runs, flat timing |
+| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +1.8 ps; `tru_drain` +5.6 ps; top +0.5 ps; flat **-5.0 ps** (`return_first_data` behind `u_rbuf2`, also the worst hold across a partition boundary) | sign-off runs, flat timing |
+| AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 7.1 ps at SS and 7.8 ps at FF | top sign-off, clock report |
 | modes | func and shift | both timed at SS, TT and FF at every level | sign-off runs |
 | port budgets | qr 365, alloc 410/455, rf_busy 410, rf_wr 455, AXI 820 ps | written in the SDC; the sdc check passes at every level; per-partition tables with flat slack in the specification, "Partition port budgets" | sign-off runs, flat timing |
-| starting utilization | 52% / 55% | 52.1% / 55.0% | design metrics script |
-| channels between partitions | at most 12 um | 12.000 um widest of six on the routed top | design metrics script |
-| SLVT share | at most 32% | 2.8% / 2.3% / 3.4% | design metrics script |
+| starting utilization | 52% / 55% | 52.1% / 55.6% | design metrics script |
+| channels between partitions | at most 12 um | 12.000 um widest of six | design metrics script |
+| SLVT share | at most 32% | 2.8% / 2.4% / 3.2% | design metrics script |
 | static IR drop | 0.5% partition, 2.5% top | `tru_rbuf` 0.45%; `tru_drain` 0.45%; top 1.28% (VDD) and 1.58% (VSS) with the partitions at their planned load | sign-off runs |
-| insertion delay | at most 595 ps | 457.6 ps to the top's registers, late-derated at SS; the drain 322.4 ps | clock report script |
-| skew | at most 100 ps | `tru_rbuf` 77.1 ps, `tru_drain` 56.0 ps; the top's registers **126.9 ps** at SS (93.5 ps at FF); rebuilt top 90.8 ps at SS, 78.3 ps at FF; through both levels not measured on these builds | clock report script |
-| tap spread | at most 20 ps, late against early | 6.0 ps at SS, 5.3 ps at FF | clock report script |
-| clock slew at TT | 60 ps | top 52.4 ps | top sign-off |
-| hold buffers | under 10% of cell area | 5.08% / 8.91% / 8.95%; rebuilt top **10.50%** | design metrics script |
+| insertion delay | at most 595 ps | top 460.3 ps, late-derated at SS; `tru_rbuf` 308.8 ps; `tru_drain` 322.4 ps; through both levels 469.3 ps | clock report script |
+| skew | at most 100 ps | `tru_rbuf` 77.1 ps; `tru_drain` 56.0 ps; the top's registers 87.6 ps at SS, 77.1 ps at FF; through both levels 96.6 ps at SS, 80.2 ps at FF | clock report script |
+| tap spread | at most 20 ps, late against early | 5.8 ps at SS, 5.1 ps at FF | clock report script |
+| clock slew at TT | 60 ps | `tru_rbuf` 43.5 ps, `tru_drain` 46.5 ps, top 31.1 ps | sign-off runs |
+| hold buffers | under 10% of cell area | 5.08% / 9.19% / 7.35% | design metrics script |
 | outline | 6,830 / 9,520 / 59,800 um2 | 6,763 / 9,400 / 59,605 um2 | sign-off goals |
 | throughput | 0.98 quads and 0.98 registers per cycle | 1.00 and 1.00 | bench run test=workload |
-| power at TT, full rate | | 94.7 mW (82.8 mW in the partitions at their planned macro power) | top sign-off |
+| power at TT, full rate | | 94.8 mW (82.8 mW in the partitions at their planned macro power) | top sign-off |
 | synthesized cells | plan 20,000 / 22,000 / 10,000 | 8,006 / 29,702 / 9,917 | synthesis statistics |
 
 The unit comes to about 71,600 synthesized cells, the four return buffers counted,
@@ -67,13 +65,15 @@ Closed:
   check is built in the top only below 64 slots. Reference model, Murphi models
   (`make model`) and the testbench follow. Ten bench runs pass with 100% line and
   branch coverage at every level, and `tru_rbuf` has a bench of its own at its pins.
-- SIGNOFF PASS at every level: `tru_rbuf` (`runs/closure_partitions.rst`), `tru_drain`
-  (from its ECO stage with 20 ps of setup margin) and the top (`runs/signoff_tru_top.rst`).
-  The top's last electrical miss, slew up to 330.3 ps on one 79-load scan enable net
-  whose routed wire the repair's estimate did not see, is fixed by the ECO stage, which
-  now splits such nets (`runs/closure_top.rst`, "Scan enable slew").
-- The H-tree: taps within 7.8 ps late against early at SS and 7.4 ps at FF, against
-  42.0 ps and 34.4 ps on the first tree. Its branches are routed ahead of every other
+- Release 1.0 from a clean checkout at fc047bb: SIGNOFF PASS at every level, in
+  `make signoff` and with the release bars, and every project check but flat timing
+  passes (`runs/release_1.0.rst`). The top's register skew (87.6 ps) and hold-buffer
+  share (7.35%), open before, pass on that build: the top's clock tree stage no longer
+  repairs hold against the placement estimates of its leaf trees, which spread its
+  registers over 227 ps there against 83 ps after routing (`runs/closure_top.rst`,
+  "Hold repair at the clock tree stage").
+- The H-tree: taps within 5.8 ps late against early at SS and 5.1 ps at FF on release
+  1.0, against 42.0 ps and 34.4 ps on the first tree. Its branches are routed ahead of every other
   net, and each branch's wire and unshared delay are in the specification's section
   "Clock tree". Each partition's `rst_n` has a branch of its own.
 - The post-route ECO stage (`flow/eco.tcl`) finishes every level, and repeats its
@@ -86,25 +86,24 @@ Closed:
   top's bench and five by the return buffer's own bench, and three change nothing at the
   ports under any input that the specification allows (`runs/mutant_survivors.rst`).
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
-  commit a834d95 (9 passed).
+  commit fc047bb (9 passed).
 
-Open (each stands in `signoff/pending` with its figure):
-- The signed-off top's register skew is 126.9 ps at SS against 100 ps. A top rebuilt
-  with the routing stage's new cluster pads reads 90.8 ps, not yet on a build from a
-  clean checkout.
-- Flat timing of the signed-off top: setup -6.4 ps on one drain endpoint, hold -2.4 ps
-  on the top's quad input registers. The rebuilt top: hold +0.2 ps, setup -2.9 ps on
-  the `alloc_slot[1]` output. The top's own sign-off, which reads the partitions
-  through their timing views, passes both.
-- The rebuilt top has 10.50% of its cell area in hold buffers against under 10%, most
-  of them on late register clusters of the gated return groups beside the drain. A
-  trial that balanced the clusters inside each group gained 0.2 points and was not kept.
-- A clean-checkout `make -j3 SIGNOFF_CORES=3 signoff` at 0ef5ef6 is under way
-  (`runs/closure_top.rst`, "Clean checkout"); its drain is rebuilt at 4 threads,
-  where the signed-off drain's early stages ran at 8. Release 1.0 has not been made.
+Open (each check that fails stands in `signoff/pending` with its figure):
+- Flat timing of release 1.0: setup -9.7 ps at SS on `u_drain/new_quads[5]`, from the
+  `alloc_lanes[20]` port through two delay cells of the drain's own hold repair into a
+  drain register clocked 52 ps before the top's register mean, and -1.1 ps on the
+  `alloc_slot[1]` output; hold -5.0 ps at FF on the top's `return_first_data`
+  registers behind `u_rbuf2`, which the top's own run reads at +0.5 ps. The top's ECO
+  stage aims at 8 ps of hold margin but repeats its round only on a miss. The partitions'
+  and the top's own sign-off runs pass. Not yet attempted at its cause on the setup side.
 - The global router drops the wires of the routed H-tree branches during the routing
   stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
+- The ECO stage's first session stays resident while the session that routes the
+  level whole runs (12.5 GB beside 14.2 GB on the drain), so two levels' ECO stages
+  side by side can exhaust the machine's 47 GB; a trial was killed so.
+- The drain's clock tree stage wrote two different databases in two runs at 4 threads
+  from the same placement; the cause is not known, and the drain now runs at 8.
 
 ## Using the repository
 
