@@ -513,9 +513,10 @@ wire of about 65 um, a hub and a stub of under 20 um, about 60 ps at the slow co
 In the first tree the drain branched off at the root, 158 um from the return buffers'
 centre, with two buffers of its own, and the spread was 42.0 ps at the slow corner.
 
-As built (the routed top of commit d7d4c02, sign-off parasitics, ``make
-tru_top.clock_report``), each branch below ``htree_centre/Y`` is a hub net and a tap
-net; the wire is the half perimeter of the two nets' pins, the hub net counted whole.
+As built (release 1.0, the top of commit fc047bb from a clean checkout, sign-off
+parasitics, ``make tru_top.clock_report``), each branch below ``htree_centre/Y`` is a
+hub net and a tap net; the wire is the half perimeter of the two nets' pins, the hub
+net counted whole.
 
 .. list-table::
    :header-rows: 1
@@ -530,45 +531,45 @@ net; the wire is the half perimeter of the two nets' pins, the hub net counted w
      - unshared budget
    * - ``u_drain``
      - 166 um
-     - 39.1 ps
-     - 131.8 to 152.0 ps
-     - 26.6 ps
-     - 85.9 to 98.9 ps
+     - 37.3 ps
+     - 130.1 to 150.3 ps
+     - 25.3 ps
+     - 84.9 to 97.8 ps
      - 150 ps
    * - ``u_rbuf0``
      - 166 um
-     - 38.6 ps
-     - 131.3 to 151.5 ps
-     - 26.2 ps
-     - 85.5 to 98.4 ps
+     - 37.3 ps
+     - 130.1 to 150.3 ps
+     - 25.3 ps
+     - 84.9 to 97.8 ps
      - 150 ps
    * - ``u_rbuf1``
      - 146 um
-     - 41.0 ps
-     - 133.5 to 154.1 ps
-     - 29.6 ps
-     - 88.7 to 102.2 ps
+     - 38.2 ps
+     - 131.0 to 151.2 ps
+     - 26.9 ps
+     - 86.3 to 99.5 ps
      - 150 ps
    * - ``u_rbuf2``
      - 166 um
-     - 38.3 ps
-     - 131.0 to 151.1 ps
-     - 25.8 ps
-     - 85.2 to 98.0 ps
+     - 37.1 ps
+     - 129.9 to 150.1 ps
+     - 25.1 ps
+     - 84.7 to 97.6 ps
      - 150 ps
    * - ``u_rbuf3``
      - 146 um
-     - 41.0 ps
-     - 133.5 to 154.1 ps
-     - 29.6 ps
-     - 88.6 to 102.2 ps
+     - 38.2 ps
+     - 131.0 to 151.2 ps
+     - 26.9 ps
+     - 86.3 to 99.5 ps
      - 150 ps
 
 The tap spread, late at one tap against early at another with the common path
-removed, is 7.8 ps at SS and 7.4 ps at FF (``u_rbuf1`` late against ``u_rbuf2``
-early), against 20 ps. The top's register skew was 121.3 ps at SS against 100 ps and
-86.9 ps at FF with the groups matched by their means alone. With the cluster pads
-described below, a rebuilt top reads 90.8 ps at SS and 78.3 ps at FF.
+removed, is 5.8 ps at SS and 5.1 ps at FF (``u_rbuf3`` late against ``u_rbuf2``
+early), against 20 ps. The top's register skew is 87.6 ps at SS and 77.1 ps at FF on
+that build, 96.6 ps and 80.2 ps through both levels. It was 121.3 ps at SS with the
+groups matched by their means alone, before the cluster pads described below.
 The tree's own nets are held to M6 and M7 under the rule ``htree_rule``; the leaf
 trees below the top's two leaf taps route on the signal layers. The branch net from
 ``htree_centre`` and the two hub nets are routed in detail before any other net of the
