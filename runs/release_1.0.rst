@@ -180,7 +180,12 @@ The setup miss is the one that the signed-off top showed (-6.4 ps there): the pa
 the ``alloc_lanes[20]`` port through the top's input buffer (38 ps) and two HB4 delay
 cells that the drain's hold repair put on its ``alloc_lanes`` input (255 ps) into
 ``u_drain/new_quads[5]``, a register that the drain clocks at 375.9 ps, 52 ps before
-the top's register mean (427.6 ps) from which the input delay counts. The second
+the top's register mean (427.6 ps) from which the input delay counts. The drain's budget
+for an input that comes straight from a top-level port is the top-level budget plus
+40 ps for the top's part (450 ps for ``alloc_lanes``); on this path the top's part
+takes 55.4 ps (17.3 ps on the port net and 38.1 ps in ``input31``, a BUFx2 driving the
+wire to the drain pin; the ``alloc_lanes`` nets span 63 to 70 um, ``make
+tru_top.port_paths``), 15 ps over. The second
 endpoint is the ``alloc_slot[1]`` output at -1.1 ps. The hold miss is on the top's
 ``return_first_data`` registers that capture ``u_rbuf2``'s ``rs_data`` outputs: the
 top's own run reads them through the return buffer's timing view at +0.5 ps, and flat

@@ -91,11 +91,14 @@ Closed:
 Open (each check that fails stands in `signoff/pending` with its figure):
 - Flat timing of release 1.0: setup -9.7 ps at SS on `u_drain/new_quads[5]`, from the
   `alloc_lanes[20]` port through two delay cells of the drain's own hold repair into a
-  drain register clocked 52 ps before the top's register mean, and -1.1 ps on the
+  drain register clocked 52 ps before the top's register mean; the top's part from the
+  port to the drain pin takes 55 ps there against the 40 ps that the drain's budget for
+  a direct input leaves it. Setup misses also by -1.1 ps on the
   `alloc_slot[1]` output; hold -5.0 ps at FF on the top's `return_first_data`
   registers behind `u_rbuf2`, which the top's own run reads at +0.5 ps. The top's ECO
   stage aims at 8 ps of hold margin but repeats its round only on a miss. The partitions'
-  and the top's own sign-off runs pass. Not yet attempted at its cause on the setup side.
+  and the top's own sign-off runs pass. Not yet attempted at its cause on the setup side
+  (the top's port paths or the direct-input allowance).
 - The global router drops the wires of the routed H-tree branches during the routing
   stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
