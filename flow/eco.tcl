@@ -106,7 +106,7 @@ proc save_eco {violations} {
   puts [format "eco: slow setup wns %.1f ps tns %.1f ps with scan_en at 0" $setup_wns $setup_tns]
   puts [format "eco: round %d done in %d s, %d violations, fast hold wns %.1f ps, %d slew misses" \
     $::eco_round [expr {[clock seconds] - $stage_start}] $violations $hold_wns $slew_misses]
-  if {($hold_wns < 0 || $setup_wns < 0 || $slew_misses > 0) && $::eco_round < $::eco_rounds} {
+  if {($hold_wns < $::eco_hold_floor || $setup_wns < 0 || $slew_misses > 0) && $::eco_round < $::eco_rounds} {
     global build threads
     file copy -force $level_dir/reports/eco.rpt $level_dir/reports/eco_round$::eco_round.rpt
     exec env -u ECO_PHASE LEVEL=$level BUILD=$build THREADS=$threads ECO_ROUND=[expr {$::eco_round + 1}] \
@@ -143,8 +143,16 @@ set rerouted [expr {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "rero
 # drain, rebuilt from scratch with 4 threads, came out of one round with hold
 # -1.1 ps at FF and one scan link at 333 ps of slew, and a rebuilt top came
 # out of its second round with setup -0.9 ps.
+#
+# The top repeats its round until its fast hold reaches 6 ps, not 0. Flat
+# timing reads the top's registers behind the return buffers' outputs 5.3 to
+# 5.5 ps worse than the top's own timing through the partitions' views: in
+# release 1.0 the top's one round left +0.5 ps and flat timing -5.0 ps; a
+# second round on that database left +5.7 ps and flat timing +0.4 ps. The
+# partitions keep 0 ps, since flat timing finds no hold miss inside them.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds 3
+set eco_hold_floor [expr {$level eq "tru_top" ? 6.0 : 0.0}]
 if {$rerouted} {
   # The top routes its H-tree branches first, in a session of their own, as
   # its routing stage does

@@ -642,3 +642,33 @@ same database with them dropped routed the branches in 61 s, so
 ``flow/tru_top/htree_preroute.tcl`` now drops stored access points first (commit
 fba2576); on the routing stage's clock tree checkpoint, which stores none, it writes
 the same database byte for byte. The trial's reroute then ran past the branches.
+
+Flat hold and the top's ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 misses flat hold by 5.0 ps at FF on the top's ``return_first_data``
+registers behind ``u_rbuf2``'s outputs, where the top's own timing, which reads the
+return buffers through their timing views, gives +0.5 ps: the top's ECO stage aims at
+8 ps of hold margin, but repeats its round only on a miss, and its first round left
++0.5 ps. A second round, started with the stage (``ECO_ROUND=2``) on a copy of the
+release's top (8 threads, scratch build), put 46 delay cells in front of the endpoints
+under 8 ps, routed them incrementally with 0 markers and ended::
+
+    eco: fast setup wns 200.8 ps tns 0.0 ps, hold wns 5.7 ps tns 0.0 ps
+    eco: slow setup wns 7.5 ps tns 0.0 ps with scan_en at 0
+    eco: round 2 done in 886 s, 0 violations, fast hold wns 5.7 ps, 0 slew misses
+
+Flat timing (``scripts/flat_sta.tcl``, func mode) on the finished copy, with the
+partitions' sign-off netlists and extraction and the top's own extraction: the top's
+extraction of release 1.0 gives the same figures as its sign-off extraction there
+(hold -5.0 ps, TNS -26.3 ps), and the copy reads::
+
+    PASS hold/func/fast: WNS 0.4 ps, TNS 0.0 ps
+    PASS boundary_hold/u_rbuf2/output: worst hold slack 0.4 ps through 258 output pins, endpoint return_first_data[635]$_DFF_P_/D
+    FAIL setup/func/slow: WNS -9.7 ps, TNS -10.9 ps
+
+So flat timing reads these registers 5.3 to 5.5 ps worse than the top does. The ECO
+stage now repeats the top's round until its fast hold reaches 6 ps (commit after
+072f451); the partitions keep 0 ps. This copy is not a release build and had no
+sign-off run; the next build from a clean checkout carries the change. The setup
+miss inside the drain is not touched by it.

@@ -443,3 +443,13 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Release 1.0 (``runs/release_1.0.rst``)
+   * - ``tru_top``
+     - fc047bb
+     - release 1.0's top, a second ECO round by the stage (``ECO_ROUND=2``, 8 threads, scratch copy): 46 delay cells, 0 markers; flat hold +0.4 ps against -5.0 ps; no sign-off run
+     - +7.5 ps (flow)
+     - 0 ps
+     - +5.7 ps (flow)
+     - 0
+     - 0
+     - 
+     - Flat hold and the top's ECO rounds

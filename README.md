@@ -95,8 +95,10 @@ Open (each check that fails stands in `signoff/pending` with its figure):
   port to the drain pin takes 55 ps there against the 40 ps that the drain's budget for
   a direct input leaves it. Setup misses also by -1.1 ps on the
   `alloc_slot[1]` output; hold -5.0 ps at FF on the top's `return_first_data`
-  registers behind `u_rbuf2`, which the top's own run reads at +0.5 ps. The top's ECO
-  stage aims at 8 ps of hold margin but repeats its round only on a miss. The partitions'
+  registers behind `u_rbuf2`, which the top's own run reads at +0.5 ps. A second ECO
+  round on a copy of that top gave flat hold +0.4 ps, and the ECO stage now repeats the
+  top's round until its hold reaches 6 ps (`runs/closure_top.rst`, "Flat hold and the
+  top's ECO rounds"); no clean-checkout build carries that change yet. The partitions'
   and the top's own sign-off runs pass. Not yet attempted at its cause on the setup side
   (the top's port paths or the direct-input allowance).
 - The global router drops the wires of the routed H-tree branches during the routing
