@@ -668,7 +668,7 @@ extraction of release 1.0 gives the same figures as its sign-off extraction ther
     FAIL setup/func/slow: WNS -9.7 ps, TNS -10.9 ps
 
 So flat timing reads these registers 5.3 to 5.5 ps worse than the top does. The ECO
-stage now repeats the top's round until its fast hold reaches 6 ps (commit after
-072f451); the partitions keep 0 ps. This copy is not a release build and had no
+stage now repeats the top's round until its fast hold reaches 6 ps (commit
+feb3563); the partitions keep 0 ps. This copy is not a release build and had no
 sign-off run; the next build from a clean checkout carries the change. The setup
 miss inside the drain is not touched by it.
