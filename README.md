@@ -86,7 +86,7 @@ Closed:
   top's bench and five by the return buffer's own bench, and three change nothing at the
   ports under any input that the specification allows (`runs/mutant_survivors.rst`).
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
-  commit fc047bb (9 passed).
+  commits fc047bb and 3ae4ff3 (9 passed each).
 
 Open (each check that fails stands in `signoff/pending` with its figure):
 - Flat timing of release 1.0: setup -9.7 ps at SS on `u_drain/new_quads[5]`, from the
