@@ -624,8 +624,11 @@ their clock gates. Each ``tru_rbuf`` drives 640 macro write inputs that need abo
 50 ps of hold. Its macro clock pins are taken off the tree builder's macro tree and
 hung on the register tree, the write pins 60 ps and the read pins 40 ps before the
 register mean, and the drain's macro 30 ps and 10 ps. The HB delay cells are allowed
-for hold repair, which keeps hold buffers under 10% of the cell area. The ``aclk``
-tree is small and balanced to the top's ``clk`` leaves.
+for hold repair, which keeps hold buffers under 10% of the cell area. The top repairs
+hold only from its routing stage on, after its groups are balanced with global routes:
+repaired at the clock tree stage, against placement estimates that spread its
+registers over 227 ps where routing gives 83 ps, hold cost 7.7% of its cell area
+before routing. The ``aclk`` tree is small and balanced to the top's ``clk`` leaves.
 
 Port timing
 -----------
