@@ -149,10 +149,14 @@ set rerouted [expr {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "rero
 # 5.5 ps worse than the top's own timing through the partitions' views: in
 # release 1.0 the top's one round left +0.5 ps and flat timing -5.0 ps; a
 # second round on that database left +5.7 ps and flat timing +0.4 ps. The
-# partitions keep 0 ps, since flat timing finds no hold miss inside them.
+# partitions repeat theirs until 4 ps, the margin that each partition keeps
+# for flat timing, where its registers sit beside the top's cells and read
+# hold some ps worse than in its own run. In release 1.0 the return buffer
+# came out of its one round at +0.8 ps here (+1.8 ps in sign-off) and the
+# drain at +5.6 ps.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds 3
-set eco_hold_floor [expr {$level eq "tru_top" ? 6.0 : 0.0}]
+set eco_hold_floor [expr {$level eq "tru_top" ? 6.0 : 4.0}]
 if {$rerouted} {
   # The top routes its H-tree branches first, in a session of their own, as
   # its routing stage does

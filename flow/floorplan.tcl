@@ -283,14 +283,18 @@ source $flow_dir/$level/floorplan.tcl
 #
 # Taps stand 25 um apart, staggered between rows, which keeps every cell
 # within 30 um of a tap along both of its wells.  Rows stop 1 um short of
-# a macro or partition.
+# a macro or partition, unless the level's floorplan has cut its rows
+# itself and set tap_halo to 0.
 set tap_cell TAPCELL_ASAP7_75t_R
+if {![info exists tap_halo]} {
+  set tap_halo 1.0
+}
 tapcell \
   -distance 25 \
   -tapcell_master $tap_cell \
   -endcap_master $tap_cell \
-  -halo_width_x 1.0 \
-  -halo_width_y 1.0
+  -halo_width_x $tap_halo \
+  -halo_width_y $tap_halo
 
 # Give every tied input a tie cell of its own, then let macro inputs share
 foreach tie_cell [list $tie_low_cell $tie_high_cell] {

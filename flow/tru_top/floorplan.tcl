@@ -23,7 +23,10 @@ lassign [size_of $drain] drain_width drain_height
 #
 # The drain stands on the south edge, 2.7 um in from the west edge, so that
 # a strip of rows west of it holds the top's buffers for the register-write
-# and bank-busy ports. East of it the south arm holds u_rbuf2 and u_rbuf3
+# and bank-busy ports, and one row under it, on the core's south edge, those
+# of the allocation ports. The drain stands 0.5 um above that row, where
+# the power grid's halo round the partitions ends, so that the row keeps
+# both rails. East of it the south arm holds u_rbuf2 and u_rbuf3
 # with their pin edges north, and the west arm above holds u_rbuf0 and
 # u_rbuf1 with their pin edges south, so that all four face the channel
 # between the arms. The drain is taller than the two arms and the channel,
@@ -37,13 +40,16 @@ lassign [size_of $drain] drain_width drain_height
 set channel 12.0
 set margin 1.08
 set port_strip 2.7
+set under_rows 1
+set row_height 0.27
+set grid_halo 0.5
 set quad_pins [concat [get_ports qr_valid] [bus_ports qr_slot*] [bus_ports qr_quad*] [bus_ports qr_data*]]
 set quad_pitch 0.096
 set steering_width [snap_up [expr {[llength $quad_pins] * $quad_pitch * 1.1 + 4.0}] 0.054]
 
 set strip [expr {max(0.0, $drain_height - 2 * $rbuf_height - $channel)}]
 set drain_x [snap_up [expr {$margin + $port_strip}] 0.048]
-set drain_y [snap_up $margin 0.048]
+set drain_y [snap_up [expr {$margin + $under_rows * $row_height + $grid_halo}] 0.048]
 set arm_x0 [snap [expr {$drain_x + $drain_width + $channel}] 0.048]
 set arm_x1 [snap [expr {$arm_x0 + $rbuf_width + $channel}] 0.048]
 set south_y [snap_up [expr {$margin + $strip}] 0.048]
@@ -89,6 +95,18 @@ place_partition $rbuf3 $arm_x1 $south_y MX
 place_partition $rbuf0 $arm_x0 $west_y R0
 place_partition $rbuf1 $arm_x1 $west_y R0
 
+# Cut the rows round the partitions
+#
+# Rows stop 1 um short of each partition, as the well-tap step leaves them
+# elsewhere, but the row under the drain stays whole.
+foreach inst [list $drain $rbuf0 $rbuf1 $rbuf2 $rbuf3] {
+  set box [$inst getBBox]
+  set south_halo [expr {$inst eq $drain ? $grid_halo : 1.0}]
+  remove_rows_in [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box yMin]) / $dbu - $south_halo}] \
+    [expr {double([$box xMax]) / $dbu + 1.0}] [expr {double([$box yMax]) / $dbu + 1.0}]
+}
+set tap_halo 0.0
+
 # Place the west pins level with the drain's pins
 proc pin_centre {inst pin_name} {
   set iterm [$inst findITerm $pin_name]
@@ -111,7 +129,12 @@ foreach port [concat [get_ports rf_wr_*] [get_ports rf_busy*]] {
 # Where the drain takes them at the south end of its east edge, they enter at
 # the mouth of the channel beside the drain, so that their nets and the top's
 # buffers stay in the channel. Where the drain takes them on its south edge,
-# they stand below the drain's pins, with no row of the top between.
+# they stand below the drain's pins, and the top's buffers sit in the row
+# between. With the drain on the core's south edge and no row there,
+# release 1.0 placed those buffers beside the drain, 30 um or more from both
+# pin and port: the top's part of each path took 55 ps where the drain's
+# constraints leave it 40, and flat timing missed setup by 9.7 ps at SS on
+# alloc_lanes[20].
 set strap_centres [plan_m5_straps 5.4 2.7]
 set channel_west [expr {$drain_x + $drain_width}]
 set alloc_pins [concat [get_ports alloc_valid] [bus_ports alloc_warp*] [bus_ports alloc_dst*] [bus_ports alloc_chmask*] \
