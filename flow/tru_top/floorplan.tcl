@@ -26,7 +26,8 @@ lassign [size_of $drain] drain_width drain_height
 # and bank-busy ports, and one row under it, on the core's south edge, those
 # of the allocation ports. The drain stands 0.5 um above that row, where
 # the power grid's halo round the partitions ends, so that the row keeps
-# both rails. East of it the south arm holds u_rbuf2 and u_rbuf3
+# both rails. The north margin gives back that row's height, so that the
+# outline stays within its goal of 59,800 um2 (as a bounding box). East of it the south arm holds u_rbuf2 and u_rbuf3
 # with their pin edges north, and the west arm above holds u_rbuf0 and
 # u_rbuf1 with their pin edges south, so that all four face the channel
 # between the arms. The drain is taller than the two arms and the channel,
@@ -43,6 +44,7 @@ set port_strip 2.7
 set under_rows 1
 set row_height 0.27
 set grid_halo 0.5
+set north_margin [expr {$margin - $under_rows * $row_height}]
 set quad_pins [concat [get_ports qr_valid] [bus_ports qr_slot*] [bus_ports qr_quad*] [bus_ports qr_data*]]
 set quad_pitch 0.096
 set steering_width [snap_up [expr {[llength $quad_pins] * $quad_pitch * 1.1 + 4.0}] 0.054]
@@ -60,7 +62,7 @@ set core_top [expr {max($drain_y + $drain_height, $west_y + $rbuf_height)}]
 set inner_x [snap_up [expr {$arm_east + $margin}] 0.054]
 set inner_y $west_y
 set die_east [snap_up [expr {$inner_x + $steering_width}] 0.054]
-set die_north [snap_up [expr {$core_top + $margin}] 0.27]
+set die_north [snap_up [expr {$core_top + $north_margin}] 0.27]
 
 # Draw the L-shaped die
 #
@@ -69,8 +71,8 @@ set die_north [snap_up [expr {$core_top + $margin}] 0.27]
 # every layer and a placement blockage.
 set die [list 0 0 $die_east 0 $die_east $inner_y $inner_x $inner_y $inner_x $die_north 0 $die_north]
 set core [list $margin $margin [expr {$die_east - $margin}] $margin [expr {$die_east - $margin}] [expr {$inner_y - $margin}] \
-  [expr {$inner_x - $margin}] [expr {$inner_y - $margin}] [expr {$inner_x - $margin}] [expr {$die_north - $margin}] \
-  $margin [expr {$die_north - $margin}]]
+  [expr {$inner_x - $margin}] [expr {$inner_y - $margin}] [expr {$inner_x - $margin}] [expr {$die_north - $north_margin}] \
+  $margin [expr {$die_north - $north_margin}]]
 start_floorplan $die $core
 puts [format "Top %.3f x %.3f um, notch from (%.3f, %.3f), south strip %.3f um" \
   $die_east $die_north $inner_x $inner_y $strip]
