@@ -391,7 +391,8 @@ buses themselves run on M6 and M7 over the partitions.
 
 The top outline is an L with the notch at the north-east, where the texture L1 data
 array sits. A strip of rows 2.7 um wide west of the drain holds the top's buffers for
-the register-write and bank-busy ports. The south arm stands above a strip of 25 um,
+the register-write and bank-busy ports, and one row under the drain those for the
+allocation ports. The south arm stands above a strip of 25 um,
 the difference between the drain and the two arms, which holds the clock entry and
 part of the top's logic. The column under the notch,
 59 um wide for the 522 quad-return pins, holds the quad input register and the
@@ -402,7 +403,15 @@ outline from the partitions' outlines, about 372 x 160 um or 0.060 mm2, under th
 Floorplan
 =========
 
-The drain stands on the south edge, 2.7 um in from the west edge. East of it, the
+The drain stands on the south edge, 2.7 um in from the west edge and 0.79 um above
+the core's south edge: one row of the top (0.27 um) and the power grid's 0.5 um halo
+round the partitions, so that the row keeps both rails. The row holds the top's
+buffers for the allocation ports right under the drain's pins. Before, with the drain
+on the core's edge, those buffers stood beside the drain, 30 um or more from port and
+pin; the top's part of those paths took 55 ps where the drain's direct-input budget
+leaves it 40 ps, and flat timing missed setup by 9.7 ps at SS (release 1.0). The
+north margin is one row narrower than the others (0.81 um), so that the outline,
+372.276 x 160.380 um as a bounding box, stays under 59,800 um2. East of the drain, the
 south arm holds ``u_rbuf2`` and ``u_rbuf3`` and the west arm above holds ``u_rbuf0``
 and ``u_rbuf1``. A horizontal channel between the arms runs from the drain to the
 notch's inner corner, a vertical channel separates the drain from the return buffers
@@ -411,7 +420,8 @@ the notch's horizontal inner edge near its corner, where the quad input register
 the steering station sit. The second return stations and the accept station stand in
 the channel beside the drain, each register level with the drain pin that it drives.
 Register-write and bank-busy pins are on the west edge, level with the drain's pins.
-The allocation pins stand on the south edge below the drain's, and the clock, reset,
+The allocation pins stand on the south edge below the drain's, with their buffers in
+the row between, and the clock, reset,
 scan and AXI4-Lite pins on the south edge at the channel between the columns and east
 of it, above which the strip holds the AXI slave and the counters. Quads flow west
 along the channel into the partitions, and read data flows west along it into the

@@ -331,6 +331,54 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 20 \
   -dont_use_dummy_load
 detailed_placement
+
+# Stand the gate tap's tree buffers among the pins that they drive
+#
+# The tree builder places the buffers of a small tree at the points of its
+# own geometric split. Below the gate tap, whose 14 clock gates lie along
+# 200 um of the channels, it once put the buffer that drives eight of them
+# at (189.1, 116.0), in the channel between u_rbuf0 and u_rbuf1, 30 um north
+# of the channel where those gates lie, 70 to 120 um west: its net took
+# 286 um of wire, 126 um of it on M2 and M3, 100 ps of wire delay, and the
+# gates' registers came 40 to 90 ps after the partitions' registers with
+# global routes, which the pads could not take back. Each buffer below the
+# gate tap now stands at the centre of the pins that it drives, from the
+# gates up, so that each parent follows its children.
+proc tree_buffers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend found $inst
+        lappend next [output_net $inst]
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+foreach inst [lreverse [tree_buffers_below [output_net $gate_leaf]]] {
+  set loads {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  set before [location_of [$inst findITerm Y]]
+  move_clock_buffer $inst [centre_of $loads]
+  puts [format "htree: %s moved from (%.1f, %.1f) to the centre of its %d loads at (%.1f, %.1f)" \
+    [$inst getName] {*}$before [llength $loads] {*}[location_of [$inst findITerm Y]]]
+}
+detailed_placement
 demote_leaf_tree_nets
 set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
