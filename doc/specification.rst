@@ -617,7 +617,12 @@ taps, the hubs' places and the centre buffer's place by query, as said above.
      - 100 ps
 
 The top's own registers hang on two leaf taps, one for the free registers and one
-for the clock gates, and the tree builder grows their trees in the channels. Each
+for the clock gates, and the tree builder grows their trees in the channels. The
+buffers of the gate tap's small tree are then moved to the centre of the pins that
+each drives, from the gates up: the builder places them at the points of its own
+geometric split, and on one build it put the buffer for eight gates 30 um north of
+the channel in which they lie, where its net took 100 ps of wire delay and the gated
+registers came 40 to 90 ps after the partitions' with global routes. Each
 group, the free registers and those behind each clock gate, is brought to the
 partitions' register arrival (the tap arrival plus the partition's own insertion) by
 pad buffers in front of its clock gate or leaf tap, once with placement estimates

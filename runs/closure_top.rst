@@ -672,3 +672,103 @@ stage now repeats the top's round until its fast hold reaches 6 ps (commit
 feb3563); the partitions keep 0 ps. This copy is not a release build and had no
 sign-off run; the next build from a clean checkout carries the change. The setup
 miss inside the drain is not touched by it.
+
+Flat setup on the allocation ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 misses flat setup by 9.7 ps at SS on ``u_drain/new_quads[5]`` from the
+``alloc_lanes[20]`` port, and by 1.1 ps on the ``alloc_slot[1]`` output. The drain's
+constraints give each direct input the top's budget of 410 ps plus 40 ps for the top's
+buffer and wire between port and pin. The allocation pins stand on the drain's south
+edge and the top's ports right below them, but the drain stood on the core's south
+edge with no row of the top under it, so placement put the top's port buffers beside
+the drain, 30 um or more from both (``alloc_lanes[20]``: port at x = 33.6 um, buffer
+``input31`` at (66.7, 1.5) um, drain pin at (33.6, 1.1) um). The top's part of the path
+took 55 ps there.
+
+The fix (commits e6691d1 and 6daa879) stands the drain 0.79 um higher: one row of the
+top (0.27 um) and the power grid's 0.5 um halo round the partitions, so that the row
+keeps both rails. The top's floorplan cuts its own rows 1 um round each partition, as
+the well-tap step did, but keeps the row under the drain whole, and the well-tap step
+takes its halo from the level (0 at the top, 1 um at the partitions, whose floorplans
+came out byte for byte as before). The north margin is one row narrower, so the outline
+grows by one row to 372.276 x 160.380 um, 59,706 um2 as a bounding box, under the
+59,800 um2 goal; with the margin kept it came to 59,806 um2 (the first try, e6691d1).
+
+The top's part of each direct input, port to drain pin at SS with placement estimates
+(``flow/`` stages run by hand at 3 threads from the partitions of release 1.0, scratch
+build; the input delay of 410 ps taken off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - direct inputs over 40 ps
+     - worst
+     - ``alloc_lanes[20]``
+     - ``alloc_lanes[5]``
+   * - release 1.0
+     - 51 of 55
+     - 98.4 ps (``alloc_valid``)
+     - 69.0 ps
+     - 64.7 ps
+   * - drain one row up
+     - 1 of 55
+     - 68.6 ps (``alloc_valid``)
+     - 30.1 ps
+     - 31.6 ps
+
+``alloc_valid`` stays over 40 ps: its drain pin takes 15.5 fF, and the top's BUFx2
+takes 60 ps to drive it; in release 1.0 its flat setup slack was +6.1 ps with 30 ps
+more in front of it.
+
+The first build of the top with the drain one row up (commit 6daa879, from the
+partitions of that build, 8 threads) came out of its routing stage with hold buffers
+at 10.1% of the cell area, against 7.0% in release 1.0, and its first global route
+read fast hold -81.2 ps (TNS -41,373 ps) against -41.9 ps (TNS -16,148 ps). The route
+stage's balance read the top's gated register groups 40 to 90 ps after the partitions'
+registers with global routes, and removing every pad did not bring them back. The
+cause was one buffer of the gate tap's tree. The tree builder splits the tap's 14 clock
+gates geometrically, and it put ``clkbuf_1_0_0_clknet_htree_leaf_gates``, which drives
+eight gates at x = 69 to 165 um in the channel between the arms, at (189.1, 116.0) um
+in the channel between ``u_rbuf0`` and ``u_rbuf1``. Its routed net::
+
+    release 1.0   240.6 um: M2 0.6, M3 1.8, M4 43.3, M5 138.5, M6 56.4; driver at (142.5, 87.9)
+    6daa879       285.6 um: M2 47.7, M3 78.4, M4 55.3, M5 84.8, M6 19.4; driver at (189.7, 116.0)
+
+and its wire delay to one gate's pad rose from about 40 ps to 111 ps at SS (route
+extraction). That build was stopped in its ECO stage; its routed database is kept
+outside the repository.
+
+Since commit 302ec38 the clock tree stage moves each buffer below the gate tap to the
+centre of the pins that it drives, from the gates up (``flow/htree.tcl``)::
+
+    htree: clkbuf_1_0_0_clknet_htree_leaf_gates moved from (189.7, 116.0) to the centre of its 8 loads at (88.7, 88.2)
+    htree: clkbuf_1_1_0_clknet_htree_leaf_gates moved from (223.8, 87.9) to the centre of its 6 loads at (236.5, 90.7)
+    htree: clkbuf_0_clknet_htree_leaf_gates moved from (189.5, 81.1) to the centre of its 2 loads at (162.0, 89.6)
+
+The routing stage's global routes, same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - fast hold before repair
+     - hold buffers after repair
+     - slow setup
+     - fast hold
+   * - release 1.0 (fc047bb)
+     - -41.9 ps, TNS -16,148 ps
+     - 7.0%
+     - -17.1 ps
+     - -10.8 ps
+   * - 6daa879
+     - -81.2 ps, TNS -41,373 ps
+     - 10.1%
+     - -37.6 ps
+     - -76.2 ps
+   * - 302ec38
+     - -44.9 ps, TNS -22,783 ps
+     - 8.1%
+     - -3.4 ps
+     - -7.7 ps
