@@ -112,15 +112,14 @@ What is not checked
 No step compares the Liberty views with flat timing of the layout, or the LEF
 abstracts with the GDS. The integration window has not been checked against a
 neighbouring unit. The SPEF files of the TT and FF corners carry the single extraction
-and not a corner-specific one. Each level has passed its sign-off run, but the block is
-not released: the README lists what the project's own checks found open (register skew,
-flat timing and hold-buffer share of the top), and no view here should be taken for a
-released one until the README says so.
+and not a corner-specific one. Release 1.1 (commit 302ec38) has passed the sign-off
+command at every level and every project check, flat timing included; views built
+from another commit are released only when the README says so.
 
 Pins
 ====
 
-The outline is 372.276 um wide and 160.110 um high, 59,605 um2, with the notch at the
+The outline is 372.276 um wide and 160.380 um high, 59,706 um2, with the notch at the
 north-east corner: the block is absent east of x = 313.146 um and north of
 y = 98.544 um, measured from its south-west corner. The notch's box carries a routing
 obstruction on every layer of the block, so the texture L1 data array may abut both of
@@ -138,8 +137,8 @@ its inner edges. Coordinates below are pin centres in um from the south-west cor
        ``rf_busy``
      - M4
      - west
-     - ``rf_wr_data`` spread over y = 2.7 to 157.1; the control bits and ``rf_busy``
-       at y = 76.4 to 83.3
+     - ``rf_wr_data`` spread over y = 3.5 to 157.8; the control bits and ``rf_busy``
+       at y = 77.2 to 84.1
    * - ``qr_*``
      - M5
      - notch, inner horizontal edge (y = 98.544)

@@ -453,3 +453,33 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Flat hold and the top's ECO rounds
+   * - ``tru_top``
+     - e6691d1
+     - trial of the drain one row up: floorplan to placement by hand (3 threads, scratch build, partitions of release 1.0); 1 of 55 direct drain inputs over 40 ps in the top against 51; the outline came to 59,806 um2 (fixed in 6daa879)
+     - +2.0 ps (flow)
+     - 0 ps
+     - 
+     - 
+     - 
+     - 
+     - Flat setup on the allocation ports
+   * - all levels
+     - 6daa879
+     - ``make -j3 SIGNOFF_CORES=3 signoff`` on the release 1.0 build: return buffer's second ECO round (hold +5.6 ps flow), its sign-off FAIL on ``record`` only, then PASS with ``--record``; drain byte for byte release 1.0, PASS; top routed with 0 markers but hold buffers 10.1% and fast hold -39.5 ps, stopped in its ECO stage
+     - +0.4 ps (top, flow)
+     - 0 ps
+     - -39.5 ps (top, flow)
+     - 0
+     - 0
+     - 
+     - Flat setup on the allocation ports
+   * - all levels
+     - 302ec38
+     - release 1.1: the top again from its clock tree stage with the gate tap's tree re-centred; SIGNOFF PASS at every level, also with ``--release``; every project check passes, flat timing +8.6 ps setup, +3.0 ps hold; top hold buffers 8.22%, register skew 71.9 ps
+     - +36.6 / +7.1 / +14.8 ps
+     - 0 ps
+     - +6.6 / +5.6 / +6.6 ps
+     - 0
+     - 0
+     - 
+     - Release 1.1 (``runs/release_1.1.rst``)

@@ -1,0 +1,223 @@
+Release 1.1
+===========
+
+Release 1.1 is the build of commit 302ec38. The sign-off command gives SIGNOFF PASS at
+every level, in the runs of ``make signoff`` and with the release bars, and every
+project check passes, flat timing included: ``make signoff`` ended without an error,
+and the design is signed off at this commit. Against release 1.0 it changes three
+things: the drain stands one row higher so that the top's buffers for the allocation
+ports sit under its pins (flat setup), the top's ECO stage repeats its round until its
+hold reaches 6 ps (flat hold), and each partition's until 4 ps.
+
+How the build was made
+----------------------
+
+The build started from the clean-checkout build of release 1.0 (commit fc047bb), in a
+clone of its own, brought forward with ``git pull`` to each commit below; each stage
+reruns when the content of its inputs changes, so every stage whose inputs changed ran
+again and the others were kept. ``make -j3 SIGNOFF_CORES=3 signoff`` was started three
+times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - started at
+     - what it ran
+     - what stopped it
+   * - 7e7a87f (2026-12-25, 19:21 UTC)
+     - the partitions' ECO stages with the top's 6 ps floor (byte for byte the
+       release 1.0 databases), their sign-off runs, the top's ECO stage
+     - the machine's stop at the end of a working session
+   * - e6691d1, pulled to 6daa879 before any top stage started (20:33 UTC)
+     - every level's floorplan (the partitions' came out byte for byte as before), the
+       partitions' ECO stages with the 4 ps floor (the return buffer took a second
+       round; the drain's database is byte for byte release 1.0's), the top from its
+       floorplan to its routing stage
+     - stopped by hand in the top's ECO stage: hold buffers 10.1% after routing
+       (``runs/closure_top.rst``, "Flat setup on the allocation ports")
+   * - 302ec38 (22:45 UTC)
+     - the top from its clock tree stage on, the three sign-off runs, ``make checks``
+     - ran to its end at 00:05 UTC on 2026-12-26
+
+The return buffer's sign-off run in the second start failed only its ``record`` check
+(setup +36.6 ps against the +5.5 ps recorded); it was run once more with ``--record``
+(SIGNOFF PASS, 28 passed, record not applicable), and ``runs/signoff.csv`` carries its
+new figures. In the third start all three runs passed with the record compared.
+
+After the run all 35 stage hash files (``build/LEVEL/STAGE.hash``, the md5 sums of
+each stage's inputs) matched the files of commit 302ec38 (``md5sum -c``): the build is
+what that commit's makefile makes from these inputs. Thread counts: ``tru_rbuf`` 4,
+``tru_drain`` 8 from its clock tree stage on (4 before, as in release 1.0), the top 8
+(its ECO stage 4, as its recipe sets).
+
+The return buffer: its second ECO round left hold +5.6 ps in the flow's extraction;
+setup at SS rose from +5.5 ps to +36.6 ps in sign-off, the worst path moving from
+``rq_valid`` to ``u_mem0.u_macro/ren_in`` to ``rq_slot[1]`` to
+``u_mem6.u_macro/raddr_in[2]``. The top: routing ended with 0 markers, setup +10.4 ps,
+hold -8.0 ps at FF and 8.1% hold buffers; one ECO round (62 and 2 delay cells) routed
+its changes incrementally with 0 markers and left hold +6.6 ps and setup +10.5 ps with
+``scan_en`` at 0.
+
+Sign-off
+--------
+
+``make signoff`` ran each partition's sign-off beside the top's flow and the top's
+after both. Each level was then run with the release bars,
+``signoff run signoff/LEVEL.toml --release --out build/release_runs/LEVEL``, on the
+same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``make signoff``
+     - ``--release``
+     - setup, SS
+     - hold, FF
+     - clock skew / port skew
+     - clock slew, TT
+     - static IR drop
+     - power, TT
+   * - ``tru_rbuf``
+     - ``SIGNOFF PASS tru_rbuf: 29 passed``
+     - ``SIGNOFF PASS tru_rbuf: 29 passed``
+     - +36.6 ps
+     - +6.6 ps
+     - 29.9 / 18.0 ps
+     - 43.5 ps
+     - 0.45%
+     - 65.2 mW
+   * - ``tru_drain``
+     - ``SIGNOFF PASS tru_drain: 29 passed``
+     - ``SIGNOFF PASS tru_drain: 29 passed``
+     - +7.1 ps
+     - +5.6 ps
+     - 49.8 / 27.8 ps
+     - 46.5 ps
+     - 0.45%
+     - 22.2 mW
+   * - ``tru_top``
+     - ``SIGNOFF PASS tru_top: 30 passed``
+     - ``SIGNOFF PASS tru_top: 30 passed``
+     - +14.8 ps
+     - +6.6 ps
+     - 70.3 / 29.3 ps
+     - 31.4 ps
+     - 1.55% VDD, 1.74% VSS
+     - 94.8 mW
+
+Not applicable at every level: frozen, antenna, rebuilt and faults; at the partitions,
+levels too. The top's power and IR drop load each partition with its own run's cell
+power and its macros at the specification's figures, and rest on the SRAMs'
+typical-only abstract views: they are estimates. The top's static drop rose from
+1.28% (VDD) and 1.58% (VSS) in release 1.0 to 1.55% and 1.74%, with the worst point
+inside ``u_drain`` (34.8, 80.7 um) in both rails; the drain moved 0.77 um north and the
+top's outline grew by one row. The cause of the rise was not looked into; the limit is
+2.5%.
+
+The project's checks
+--------------------
+
+``make checks CHECK_STAGE=final``, run by ``make signoff`` after the three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``tru_rbuf``
+     - ``tru_drain``
+     - ``tru_top``
+   * - scan shift
+     - PASS, 1 chain
+     - PASS, 2 chains
+     - PASS, 8 chains
+   * - four-state reset
+     - PASS, 1 control output
+     - PASS, 13
+     - PASS, 10
+   * - hold buffers (under 10%)
+     - 5.08%
+     - 9.19%
+     - 8.22%
+   * - SLVT share (at most 32%)
+     - 2.8%
+     - 2.4%
+     - 3.2%
+   * - starting utilization
+     - 52.1% (52%)
+     - 55.6% (55%)
+     -
+   * - channels (at most 12 um)
+     -
+     -
+     - 12.000 um, widest of six
+   * - register skew, SS / FF (at most 100 ps)
+     - 77.1 / 52.7 ps
+     - 56.0 / 51.0 ps
+     - 71.9 / 55.3 ps
+   * - insertion, SS (at most 595 ps)
+     - 308.8 ps
+     - 322.4 ps
+     - 452.3 ps
+   * - tap spread, SS / FF (at most 20 ps)
+     -
+     -
+     - 5.9 / 5.1 ps
+   * - through both levels, SS / FF
+     -
+     -
+     - skew 90.3 / 69.0 ps, insertion 464.7 / 299.5 ps
+   * - flat timing
+     -
+     -
+     - PASS: setup +8.6 ps (func, SS), hold +3.0 ps (func and shift, FF)
+
+The return buffer's hold buffers stay at 5.08%: its second ECO round put in one delay
+cell (608 to 609 hold buffers).
+
+Flat timing, every corner and mode (``runs/flat/``)::
+
+    PASS setup/func/slow: WNS 8.6 ps, TNS 0.0 ps
+    PASS hold/func/slow: WNS 14.1 ps, TNS 0.0 ps
+    PASS setup/shift/slow: WNS 6475.1 ps, TNS 0.0 ps
+    PASS setup/func/fast: WNS 199.9 ps, TNS 0.0 ps
+    PASS hold/func/fast: WNS 3.0 ps, TNS 0.0 ps
+    PASS hold/shift/fast: WNS 3.0 ps, TNS 0.0 ps
+
+The worst setup path is now ``u_drain``'s ``ev_quad_accept`` output into the top's
+``counters[39]`` (+8.6 ps); the worst hold endpoint is the top's ``request_slot[4]``
+(+3.0 ps, +6.6 ps in the top's own run). Through the partition buses (flat timing's bus
+table, func at SS) the misses of release 1.0 are gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - release 1.0
+     - release 1.1
+   * - ``alloc_lanes`` (32 inputs)
+     - -9.7 ps
+     - +32.3 ps
+   * - ``alloc_slot`` (6 outputs)
+     - -1.1 ps
+     - +68.8 ps
+   * - ``alloc_valid``
+     - +6.1 ps
+     - +18.1 ps
+   * - ``ev_alloc``
+     - +0.4 ps
+     - +18.0 ps
+   * - worst hold behind a return buffer's outputs, FF
+     - -5.0 ps (``u_rbuf2``)
+     - +19.4 ps (``u_rbuf1``)
+
+Views and tables
+----------------
+
+``make tru_top.port_paths`` and ``make budget_tables`` wrote the per-partition budget
+tables of the specification from this build's flat timing and port paths. The routed
+layout pictures of the top and the return buffer in ``runs/pictures/`` come from this
+build (the drain's is release 1.0's, the same layout).
+
+CI (``bash .ci/run`` in a fresh clone with an empty build and an empty HOME) passed at
+a995378, whose flow inputs are those of 302ec38: ``ci: 9 passed, 0 failed``.

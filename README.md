@@ -11,19 +11,21 @@ L-shaped outline notched around the neighbouring texture L1 data array.
 
 ![Routed top level](runs/pictures/tru_top_final.png)
 
-**Release 1.0** is the build of commit fc047bb from a clean checkout
-(`runs/release_1.0.rst`). The sign-off command gives SIGNOFF PASS at every level, both
-in `make signoff` and with the release bars (`--release`): `tru_rbuf` 29 passed,
-`tru_drain` 29 passed, `tru_top` 30 passed. The project's own flat timing check fails
-on that build (setup -9.7 ps at SS in the drain behind an `alloc_lanes` input, hold
--5.0 ps at FF on the top's registers behind one return buffer's outputs), so `make
-signoff` ended with exit status 1 and **the design is not signed off**. Every other
-project check passes. The open item stands in `signoff/pending`.
+**Release 1.1** is the build of commit 302ec38 (`runs/release_1.1.rst`), made from the
+clean-checkout build of release 1.0 by `make signoff` with every stage whose inputs changed
+run again (all 35 stage hash files match that commit). The sign-off command gives SIGNOFF
+PASS at every level, both in `make signoff` and with the release bars (`--release`):
+`tru_rbuf` 29 passed, `tru_drain` 29 passed, `tru_top` 30 passed. Every project check
+passes, flat timing in both modes at SS and FF included, and `make signoff` ended without
+an error: **the design is signed off at commit 302ec38**. `signoff/pending` is empty.
+
+Release 1.0 (commit fc047bb, `runs/release_1.0.rst`) passed the sign-off command at every
+level but missed flat timing (setup -9.7 ps, hold -5.0 ps).
 
 ## Targets and results
 
-Every figure comes from release 1.0 (`runs/release_1.0.rst`): the sign-off runs of
-`make signoff`, and `make checks` on the same build. `runs/runs.rst` names each run
+Every figure comes from release 1.1 (`runs/release_1.1.rst`, commit 302ec38): the
+sign-off runs of `make signoff`, and `make checks` on the same build. `runs/runs.rst` names each run
 that decided something, and `runs/closure_top.rst` records the top and the drain.
 Setup is read at SS 0.63 V 100 C and hold at FF, with 5% OCV, from extracted
 parasitics. Every figure that involves the SRAM macros rests on their typical-only,
@@ -31,21 +33,21 @@ abstract views and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 909 ps | `tru_rbuf` +5.5 ps; `tru_drain` +7.1 ps; top +7.5 ps; flat **-9.7 ps** (`u_drain/new_quads[5]` from `alloc_lanes[20]`) and **-1.1 ps** (`alloc_slot[1]` output) | sign-off runs, flat timing |
-| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +1.8 ps; `tru_drain` +5.6 ps; top +0.5 ps; flat **-5.0 ps** (`return_first_data` behind `u_rbuf2`, also the worst hold across a partition boundary) | sign-off runs, flat timing |
-| AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 7.1 ps at SS and 7.8 ps at FF | top sign-off, clock report |
+| core clock, setup | 909 ps | `tru_rbuf` +36.6 ps; `tru_drain` +7.1 ps; top +14.8 ps; flat +8.6 ps (`ev_quad_accept` from `u_drain` into the top's `counters[39]`) | sign-off runs, flat timing |
+| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +6.6 ps; `tru_drain` +5.6 ps; top +6.6 ps; flat +3.0 ps (the top's `request_slot[4]`); across partition boundaries at least +19.4 ps | sign-off runs, flat timing |
+| AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 18.2 ps at SS and 19.1 ps at FF | top sign-off, clock report |
 | modes | func and shift | both timed at SS, TT and FF at every level | sign-off runs |
 | port budgets | qr 365, alloc 410/455, rf_busy 410, rf_wr 455, AXI 820 ps | written in the SDC; the sdc check passes at every level; per-partition tables with flat slack in the specification, "Partition port budgets" | sign-off runs, flat timing |
 | starting utilization | 52% / 55% | 52.1% / 55.6% | design metrics script |
 | channels between partitions | at most 12 um | 12.000 um widest of six | design metrics script |
 | SLVT share | at most 32% | 2.8% / 2.4% / 3.2% | design metrics script |
-| static IR drop | 0.5% partition, 2.5% top | `tru_rbuf` 0.45%; `tru_drain` 0.45%; top 1.28% (VDD) and 1.58% (VSS) with the partitions at their planned load | sign-off runs |
-| insertion delay | at most 595 ps | top 460.3 ps, late-derated at SS; `tru_rbuf` 308.8 ps; `tru_drain` 322.4 ps; through both levels 469.3 ps | clock report script |
-| skew | at most 100 ps | `tru_rbuf` 77.1 ps; `tru_drain` 56.0 ps; the top's registers 87.6 ps at SS, 77.1 ps at FF; through both levels 96.6 ps at SS, 80.2 ps at FF | clock report script |
-| tap spread | at most 20 ps, late against early | 5.8 ps at SS, 5.1 ps at FF | clock report script |
-| clock slew at TT | 60 ps | `tru_rbuf` 43.5 ps, `tru_drain` 46.5 ps, top 31.1 ps | sign-off runs |
-| hold buffers | under 10% of cell area | 5.08% / 9.19% / 7.35% | design metrics script |
-| outline | 6,830 / 9,520 / 59,800 um2 | 6,763 / 9,400 / 59,605 um2 | sign-off goals |
+| static IR drop | 0.5% partition, 2.5% top | `tru_rbuf` 0.45%; `tru_drain` 0.45%; top 1.55% (VDD) and 1.74% (VSS) with the partitions at their planned load | sign-off runs |
+| insertion delay | at most 595 ps | top 452.3 ps, late-derated at SS; `tru_rbuf` 308.8 ps; `tru_drain` 322.4 ps; through both levels 464.7 ps | clock report script |
+| skew | at most 100 ps | `tru_rbuf` 77.1 ps; `tru_drain` 56.0 ps; the top's registers 71.9 ps at SS, 55.3 ps at FF; through both levels 90.3 ps at SS, 69.0 ps at FF | clock report script |
+| tap spread | at most 20 ps, late against early | 5.9 ps at SS, 5.1 ps at FF | clock report script |
+| clock slew at TT | 60 ps | `tru_rbuf` 43.5 ps, `tru_drain` 46.5 ps, top 31.4 ps | sign-off runs |
+| hold buffers | under 10% of cell area | 5.08% / 9.19% / 8.22% | design metrics script |
+| outline | 6,830 / 9,520 / 59,800 um2 | 6,763 / 9,400 / 59,706 um2 | sign-off goals |
 | throughput | 0.98 quads and 0.98 registers per cycle | 1.00 and 1.00 | bench run test=workload |
 | power at TT, full rate | | 94.8 mW (82.8 mW in the partitions at their planned macro power) | top sign-off |
 | synthesized cells | plan 20,000 / 22,000 / 10,000 | 8,006 / 29,702 / 9,917 | synthesis statistics |
@@ -65,15 +67,24 @@ Closed:
   check is built in the top only below 64 slots. Reference model, Murphi models
   (`make model`) and the testbench follow. Ten bench runs pass with 100% line and
   branch coverage at every level, and `tru_rbuf` has a bench of its own at its pins.
-- Release 1.0 from a clean checkout at fc047bb: SIGNOFF PASS at every level, in
-  `make signoff` and with the release bars, and every project check but flat timing
-  passes (`runs/release_1.0.rst`). The top's register skew (87.6 ps) and hold-buffer
-  share (7.35%), open before, pass on that build: the top's clock tree stage no longer
-  repairs hold against the placement estimates of its leaf trees, which spread its
-  registers over 227 ps there against 83 ps after routing (`runs/closure_top.rst`,
-  "Hold repair at the clock tree stage").
-- The H-tree: taps within 5.8 ps late against early at SS and 5.1 ps at FF on release
-  1.0, against 42.0 ps and 34.4 ps on the first tree. Its branches are routed ahead of every other
+- Release 1.1 at 302ec38: SIGNOFF PASS at every level, in `make signoff` and with the
+  release bars, and every project check passes, flat timing included
+  (`runs/release_1.1.rst`). Flat setup (-9.7 ps in release 1.0) is fixed at its cause:
+  the drain stands one row higher, so the top's buffers for the allocation ports stand
+  in that row right under the drain's pins instead of beside the drain, 30 um or more
+  away (`alloc_lanes` +32.3 ps flat). Flat hold (-5.0 ps) is fixed by the top's ECO
+  stage, which repeats its round until its hold reaches 6 ps (+19.4 ps behind the
+  return buffers' outputs, flat); each partition repeats its round until 4 ps (the return
+  buffer +6.6 ps, against +1.8 ps). The buffers of the top's gate tap tree stand at the
+  centre of the pins that they drive, since one of them, placed 30 um off by the tree
+  builder, put the gated registers 40 to 90 ps late and hold buffers at 10.1%
+  (`runs/closure_top.rst`, "Flat setup on the allocation ports").
+- Release 1.0 at fc047bb, from a clean checkout: SIGNOFF PASS at every level; the top's
+  register skew and hold-buffer share passed there for the first time: its clock tree
+  stage no longer repairs hold against the placement estimates of its leaf trees
+  (`runs/closure_top.rst`, "Hold repair at the clock tree stage").
+- The H-tree: taps within 5.9 ps late against early at SS and 5.1 ps at FF on release
+  1.1, against 42.0 ps and 34.4 ps on the first tree. Its branches are routed ahead of every other
   net, and each branch's wire and unshared delay are in the specification's section
   "Clock tree". Each partition's `rst_n` has a branch of its own.
 - The post-route ECO stage (`flow/eco.tcl`) finishes every level, and repeats its
@@ -86,21 +97,9 @@ Closed:
   top's bench and five by the return buffer's own bench, and three change nothing at the
   ports under any input that the specification allows (`runs/mutant_survivors.rst`).
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
-  commits fc047bb and 3ae4ff3 (9 passed each).
+  commits fc047bb, 3ae4ff3 and a995378 (9 passed each).
 
-Open (each check that fails stands in `signoff/pending` with its figure):
-- Flat timing of release 1.0: setup -9.7 ps at SS on `u_drain/new_quads[5]`, from the
-  `alloc_lanes[20]` port through two delay cells of the drain's own hold repair into a
-  drain register clocked 52 ps before the top's register mean; the top's part from the
-  port to the drain pin takes 55 ps there against the 40 ps that the drain's budget for
-  a direct input leaves it. Setup misses also by -1.1 ps on the
-  `alloc_slot[1]` output; hold -5.0 ps at FF on the top's `return_first_data`
-  registers behind `u_rbuf2`, which the top's own run reads at +0.5 ps. A second ECO
-  round on a copy of that top gave flat hold +0.4 ps, and the ECO stage now repeats the
-  top's round until its hold reaches 6 ps (`runs/closure_top.rst`, "Flat hold and the
-  top's ECO rounds"); no clean-checkout build carries that change yet. The partitions'
-  and the top's own sign-off runs pass. Not yet attempted at its cause on the setup side
-  (the top's port paths or the direct-input allowance).
+Open: no check fails, and `signoff/pending` is empty. Weaknesses that stay:
 - The global router drops the wires of the routed H-tree branches during the routing
   stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
@@ -109,6 +108,19 @@ Open (each check that fails stands in `signoff/pending` with its figure):
   side by side can exhaust the machine's 47 GB; a trial was killed so.
 - The drain's clock tree stage wrote two different databases in two runs at 4 threads
   from the same placement; the cause is not known, and the drain now runs at 8.
+- The top's static IR drop rose from 1.28% / 1.58% (VDD / VSS, release 1.0) to
+  1.55% / 1.74% in release 1.1, worst inside `u_drain`; the cause was not looked into
+  (limit 2.5%).
+- The tree builder places the buffers of the top's leaf trees by its own geometric
+  split; only the gate tap's tree is re-centred. The top's free-register tree and the
+  gated trees are not, and a build can move their arrivals with global routes by 15 to
+  25 ps, which the routing stage's balance takes back with pads.
+- Flat hold's worst endpoint is the top's own `request_slot[4]` at +3.0 ps, where the
+  top's own run reads its worst hold at +6.6 ps: flat timing still reads the top some ps
+  worse than its own run does, and the 6 ps floor leaves about 3 ps.
+- `alloc_valid` still takes 68.6 ps in the top at placement (its drain pin takes
+  15.5 fF behind a BUFx2) against the 40 ps that the drain's constraints allow; flat
+  setup there is +18.1 ps.
 
 ## Using the repository
 
