@@ -185,10 +185,9 @@ Port timing
 The port budgets below count from the mean clock arrival at the block's own port
 registers, not from the clock pin. You must clock the registers that face these ports
 in the neighbouring units at that mean arrival, within +-30 ps at every corner. In the
-hand-off views of release 1.0 (the top of commit fc047bb from a clean checkout, mode
-``func``) the mean arrival of ``clk`` at the port registers was 398 ps after the
-``clk`` pin at SS, 302 ps at TT and 249 ps at FF, and that of ``aclk`` 419, 312 and
-252 ps. The integration SDC carries the figures of
+hand-off views of release 1.1 (the top of commit 302ec38, mode ``func``) the mean
+arrival of ``clk`` at the port registers was 379 ps after the ``clk`` pin at SS,
+286 ps at TT and 235 ps at FF, and that of ``aclk`` 448, 334 and 270 ps. The integration SDC carries the figures of
 the final database it was written from.
 
 .. list-table::

@@ -217,7 +217,12 @@ Views and tables
 ``make tru_top.port_paths`` and ``make budget_tables`` wrote the per-partition budget
 tables of the specification from this build's flat timing and port paths. The routed
 layout pictures of the top and the return buffer in ``runs/pictures/`` come from this
-build (the drain's is release 1.0's, the same layout).
+build (the drain's is release 1.0's, the same layout). ``make handoff`` ran in the
+clone after the records were committed and wrote all 36 views (521 MB) with their
+manifest: ``handoff_manifest: 36 views listed in build/handoff/MANIFEST.rst``, which
+names commit 32abf7b (flow inputs those of 302ec38) and a clean checkout. The
+integration notes' clock arrivals at the port registers come from its integration
+SDC.
 
 CI (``bash .ci/run`` in a fresh clone with an empty build and an empty HOME) passed at
 a995378, whose flow inputs are those of 302ec38: ``ci: 9 passed, 0 failed``.
