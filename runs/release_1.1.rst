@@ -226,3 +226,29 @@ SDC.
 
 CI (``bash .ci/run`` in a fresh clone with an empty build and an empty HOME) passed at
 a995378, whose flow inputs are those of 302ec38: ``ci: 9 passed, 0 failed``.
+
+A build from an empty checkout
+------------------------------
+
+Release 1.1 is release 1.0's clean-checkout build with every stage whose inputs changed
+run again. To have the whole flow run once from nothing at these inputs, ``make -j3
+SIGNOFF_CORES=3 signoff`` was started at 32abf7b (flow inputs of 302ec38) in a fresh
+clone with an empty build at 00:38 UTC on 2026-12-26. By 01:20 UTC its databases
+compared with release 1.1's (md5 of each file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - equal
+     - different
+   * - ``tru_rbuf``
+     - synth.v, floorplan, placement, clock tree, route, eco, final (odb)
+     - final.gds, only in its time stamps (840 bytes, in the library and structure
+       headers)
+   * - ``tru_drain``
+     - synth.v, floorplan, placement, clock tree
+     - route (8 threads, same inputs by the stage hash)
+
+So the drain's routing stage does not repeat byte for byte at 8 threads, and from
+there this run is a build of its own; it had not ended when this record was written.

@@ -100,6 +100,14 @@ Closed:
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each).
 
 Open: no check fails, and `signoff/pending` is empty. Weaknesses that stay:
+- Release 1.1 was not built from an empty build: it is release 1.0's clean-checkout
+  build with every stage whose inputs changed run again. A `make signoff` from a clean
+  checkout with an empty build was started at 32abf7b; synthesis, floorplan, placement
+  and the clock tree stage of both partitions and the return buffer's routing, ECO
+  and final databases came out byte for byte as release 1.1's, but the drain's routing
+  stage did not (8 threads, same inputs), so that run is a build of its own. It had not
+  ended when these records were written (`runs/release_1.1.rst`, "A build from an empty
+  checkout").
 - The global router drops the wires of the routed H-tree branches during the routing
   stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
@@ -107,7 +115,8 @@ Open: no check fails, and `signoff/pending` is empty. Weaknesses that stay:
   level whole runs (12.5 GB beside 14.2 GB on the drain), so two levels' ECO stages
   side by side can exhaust the machine's 47 GB; a trial was killed so.
 - The drain's clock tree stage wrote two different databases in two runs at 4 threads
-  from the same placement; the cause is not known, and the drain now runs at 8.
+  from the same placement; the cause is not known, and the drain now runs at 8. Its
+  routing stage at 8 threads also wrote a different database from the same inputs.
 - The top's static IR drop rose from 1.28% / 1.58% (VDD / VSS, release 1.0) to
   1.55% / 1.74% in release 1.1, worst inside `u_drain`; the cause was not looked into
   (limit 2.5%).
