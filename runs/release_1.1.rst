@@ -252,3 +252,5 @@ compared with release 1.1's (md5 of each file):
 
 So the drain's routing stage does not repeat byte for byte at 8 threads, and from
 there this run is a build of its own; it had not ended when this record was written.
+At 01:45 UTC its return buffer had passed its sign-off run (``SIGNOFF PASS tru_rbuf:
+29 passed``) and its drain was in its ECO stage.
