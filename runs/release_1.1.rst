@@ -111,9 +111,18 @@ levels too. The top's power and IR drop load each partition with its own run's c
 power and its macros at the specification's figures, and rest on the SRAMs'
 typical-only abstract views: they are estimates. The top's static drop rose from
 1.28% (VDD) and 1.58% (VSS) in release 1.0 to 1.55% and 1.74%, with the worst point
-inside ``u_drain`` (34.8, 80.7 um) in both rails; the drain moved 0.77 um north and the
-top's outline grew by one row. The cause of the rise was not looked into; the limit is
-2.5%.
+inside ``u_drain`` (34.8, 80.7 um) in both rails; the limit is 2.5%. The cause was
+read afterwards from the two top runs' voltage files and layouts. The voltage file has
+one row for each partition, at the partition's centre, and the worst row of each run
+is such a row: ``u_rbuf2`` at 0.691051 V in release 1.0 (1.28%), ``u_drain`` at
+0.689137 V in release 1.1 (1.55%), where the drain's row read 0.691239 V in release
+1.0. The return buffers' rows, which did not move, read the same in both runs. The
+drain's centre moved 0.77 um north with the drain, from 0.04 um to 0.80 um above a VDD
+M6 strap (y 79.62 to 79.91 um) and from 0.42 to 1.19 um above a VSS strap, while the
+top's M6, M7, M8 and M9 straps and their vias in x 30 to 40 um, y 70 to 92 um are the same in both
+layouts. So the rise is where the drain's one reported point falls against the strap
+pitch, not a change in the grid. How the analysis spreads a partition's current over
+its pins was not read.
 
 The project's checks
 --------------------
@@ -250,7 +259,12 @@ compared with release 1.1's (md5 of each file):
      - synth.v, floorplan, placement, clock tree
      - route (8 threads, same inputs by the stage hash)
 
-So the drain's routing stage does not repeat byte for byte at 8 threads, and from
-there this run is a build of its own; it had not ended when this record was written.
+So the drain's routing stage does not repeat byte for byte at 8 threads. The routed
+design is the same, though: ``write_def`` from each of the two route.odb files gives
+the same file (44,491,770 bytes, cmp equal), the two route.spef files differ only in
+their ``*DATE`` line, the global-route guides are equal, and the two stage logs differ
+only in run times. What differs inside the database was not read. From there the
+run's stages read databases of other bytes, so they are compared by their results;
+it had not ended when this paragraph was written.
 At 01:45 UTC its return buffer had passed its sign-off run (``SIGNOFF PASS tru_rbuf:
 29 passed``) and its drain was in its ECO stage.

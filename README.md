@@ -116,10 +116,17 @@ Open: no check fails, and `signoff/pending` is empty. Weaknesses that stay:
   side by side can exhaust the machine's 47 GB; a trial was killed so.
 - The drain's clock tree stage wrote two different databases in two runs at 4 threads
   from the same placement; the cause is not known, and the drain now runs at 8. Its
-  routing stage at 8 threads also wrote a different database from the same inputs.
+  routing stage at 8 threads wrote a database with other bytes from the same inputs,
+  but the DEF written from each is the same file, the parasitics differ only in their
+  date line and the two logs only in run times (`runs/release_1.1.rst`, "A build from
+  an empty checkout"); what differs inside the database was not read.
 - The top's static IR drop rose from 1.28% / 1.58% (VDD / VSS, release 1.0) to
-  1.55% / 1.74% in release 1.1, worst inside `u_drain`; the cause was not looked into
-  (limit 2.5%).
+  1.55% / 1.74% in release 1.1, worst inside `u_drain` (limit 2.5%). The drop analysis
+  reports each partition at one point, its centre, and the worst point is the drain's:
+  it moved 0.77 um north with the drain, from 0.04 um to 0.80 um off a VDD strap, with
+  the grid around it the same in both layouts and the return buffers' points unchanged
+  (`runs/release_1.1.rst`). So the figure follows where that point falls against the
+  strap pitch; how the analysis spreads a partition's current over its pins was not read.
 - The tree builder places the buffers of the top's leaf trees by its own geometric
   split; only the gate tap's tree is re-centred. The top's free-register tree and the
   gated trees are not, and a build can move their arrivals with global routes by 15 to
