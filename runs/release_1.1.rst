@@ -220,6 +220,46 @@ table, func at SS) the misses of release 1.0 are gone:
      - -5.0 ps (``u_rbuf2``)
      - +19.4 ps (``u_rbuf1``)
 
+Flat hold against the partitions' fast views
+--------------------------------------------
+
+Read after the release from its databases; nothing was rebuilt. Flat hold's worst path
+(func, FF, +3.01 ps) starts at ``u_drain/rq_slot[4]$_DFF_P_`` and ends at the top's
+``request_slot[4]$_DFF_P_/D``. The top's own sign-off run reads the same path at
++10.19 ps (its ``sta.tsv``, and ``report_checks -path_delay min`` on its database,
+libraries, FF parasitics and SDC). Both runs clock the top's register at 283.15 ps with 2.47
+ps of reconvergence credit, and reach the H-tree buffer that drives the drain's ``clk``
+pin at 80.4 ps (top's run) and 80.3 ps (flat; the top's run reaches the pin itself at
+81.76 ps). The difference is the drain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read by
+     - ``u_drain/clk`` to ``rq_slot[4]``, falling
+   * - top's run, drain's fast view (``tru_drain_fast.lib``), 1.07 fF
+     - 221.99 ps (233.7 ps in the table, 5% early derate)
+   * - flat timing, the drain's netlist and parasitics, 1.04 fF
+     - about 214.9 ps (early-derated; 296.47 ps at the pin less about 81.6 ps)
+   * - the drain alone at FF, no derate, 1.44 fF: maximum-delay path
+     - 234.49 ps
+   * - the drain alone at FF, no derate, 1.44 fF: minimum-delay path
+     - 224.96 ps
+   * - the fast view's table at 1.44 fF
+     - 234.20 ps
+
+The view's arc is the maximum-delay path within 0.3 ps. In the maximum analysis each
+pin's capacitance is the upper end of its Liberty range (for example 1.33 against
+1.03 fF on a BUFx12 input), so every net of the path is loaded more (49.5 against
+41.5 fF on one clock net). ``write_timing_model`` ignores the timing derates: a view
+written from the drain's SDC without its ``set_timing_derate`` lines is the same file.
+A copy of ``flow/abstract.tcl``'s steps, run outside the build, wrote a view equal to the
+build's line for line after the header.
+So each partition's fast view carries clock-to-output about 4% long, and the top's
+own run reads hold into its registers that much better than flat timing does. The
+top's ECO floor of 6 ps leaves +3.0 ps flat. The flow does not yet write a hold view
+from the minimum analysis.
+
 Views and tables
 ----------------
 

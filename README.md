@@ -34,7 +34,7 @@ abstract views and is an estimate.
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup | 909 ps | `tru_rbuf` +36.6 ps; `tru_drain` +7.1 ps; top +14.8 ps; flat +8.6 ps (`ev_quad_accept` from `u_drain` into the top's `counters[39]`) | sign-off runs, flat timing |
-| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +6.6 ps; `tru_drain` +5.6 ps; top +6.6 ps; flat +3.0 ps (the top's `request_slot[4]`); across partition boundaries at least +19.4 ps | sign-off runs, flat timing |
+| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +6.6 ps; `tru_drain` +5.6 ps; top +6.6 ps; flat +3.0 ps (`u_drain`'s `rq_slot[4]` output into the top's `request_slot[4]`); behind the return buffers' outputs at least +19.4 ps | sign-off runs, flat timing |
 | AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 18.2 ps at SS and 19.1 ps at FF | top sign-off, clock report |
 | modes | func and shift | both timed at SS, TT and FF at every level | sign-off runs |
 | port budgets | qr 365, alloc 410/455, rf_busy 410, rf_wr 455, AXI 820 ps | written in the SDC; the sdc check passes at every level; per-partition tables with flat slack in the specification, "Partition port budgets" | sign-off runs, flat timing |
@@ -131,9 +131,17 @@ Open: no check fails, and `signoff/pending` is empty. Weaknesses that stay:
   split; only the gate tap's tree is re-centred. The top's free-register tree and the
   gated trees are not, and a build can move their arrivals with global routes by 15 to
   25 ps, which the routing stage's balance takes back with pads.
-- Flat hold's worst endpoint is the top's own `request_slot[4]` at +3.0 ps, where the
-  top's own run reads its worst hold at +6.6 ps: flat timing still reads the top some ps
-  worse than its own run does, and the 6 ps floor leaves about 3 ps.
+- Flat hold's worst path runs from the drain's `rq_slot[4]` register out of `u_drain`
+  into the top's `request_slot[4]` at +3.0 ps; the top's own run reads the same path at
+  +10.2 ps. The drain's fast timing view gives that output 233.7 ps from `clk` at 1 fF
+  (222.0 ps after the top's 5% early derate), where flat timing traces about 215 ps. The
+  view is written by `write_timing_model`, whose arc here is the partition's
+  maximum-delay path at the fast corner within 0.3 ps (234.2 against 234.5 ps at the
+  view's lowest load of 1.44 fF, where the minimum-delay path is 225.0 ps): the maximum analysis takes each pin's upper
+  capacitance from the Liberty ranges, and the model ignores the timing derates. So the
+  fast views read clock-to-output about 4% long and hide that much hold at the top; the
+  top's 6 ps floor leaves +3.0 ps flat. The views are not yet written from the minimum
+  analysis (`runs/release_1.1.rst`, "Flat hold against the partitions' fast views").
 - `alloc_valid` still takes 68.6 ps in the top at placement (its drain pin takes
   15.5 fF behind a BUFx2) against the 40 ps that the drain's constraints allow; flat
   setup there is +18.1 ps.
