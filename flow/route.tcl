@@ -197,9 +197,23 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 25 -verbose
 repair_design -slew_margin 20 -cap_margin 20
 if {$level eq "tru_top"} {
+  # Pin access again after each legalization
+  #
+  # The legalizer sets every cell to its row's orientation, which undoes the
+  # placement stage's mirroring: about 8,600 of the top's cells flipped in
+  # place. The global router maps each pin to a tile by the access points of
+  # the stage's start, so a flipped cell's output could be routed in the tile
+  # beside it. When repair_timing then undid a move, the router restored the
+  # nets from their guides, found those pins uncovered (GRT-0304 on over a
+  # thousand nets) and left them part-routed, and repair_design stopped on
+  # one (RSZ-0074, a route to 9 of 10 pins). So the top reads pin access
+  # anew before each global route that follows a legalization. The partitions
+  # route globally once more after their legalization and repair nothing
+  # after it; their guides still take the access points of the stage's start.
   set placement_reach {-max_displacement {60 40}}
   foreach pass {1 2} {
     detailed_placement {*}$placement_reach
+    pin_access
     $global_route_command -congestion_iterations 50 -congestion_report_file $level_dir/reports/congestion_repair.rpt
     estimate_parasitics -global_routing
     if {$pass == 1} {
