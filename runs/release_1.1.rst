@@ -308,3 +308,44 @@ run's stages read databases of other bytes, so they are compared by their result
 it had not ended when this paragraph was written.
 At 01:45 UTC its return buffer had passed its sign-off run (``SIGNOFF PASS tru_rbuf:
 29 passed``) and its drain was in its ECO stage.
+
+The machine's stop at the end of that session ended the run in the drain's ECO stage.
+The same command was started again in the same clone at 01:52 UTC; each stage whose
+output was saved was kept, and the drain's ECO stage ran whole again. Its outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - ``tru_rbuf``
+     - SIGNOFF PASS, 29 passed (its second sign-off run, at 01:59 UTC)
+   * - ``tru_drain``
+     - ECO stage: same log lines as release 1.1's but for run times (setup +20.2 ps
+       with scan_en at 0, fast hold +5.6 ps, 0 violations); final.odb of other bytes,
+       but tru_drain.lef, the three timing views and final.v byte for byte release
+       1.1's; SIGNOFF PASS, 29 passed, setup +7.1 ps, hold +5.6 ps
+   * - ``tru_top``
+     - synthesis, floorplan, power grid and global placement byte for byte release
+       1.1's; place.odb not: the placement stage's ``optimize_mirroring`` flipped 8,967
+       cells where release 1.1's flipped 8,966 (11 registers in another orientation,
+       HPWL 282,372.1 against 282,371.8 um). The routing stage then stopped:
+       ``[ERROR RSZ-0074] Failed to build tree from global routes for pin '_11745_/Y'
+       and net '_06079_' ...: found route to 9 pins, expected 10``
+
+The routing stage's failure was traced in a copy of the stage run on the same clock
+tree database, which repeated the same counts (140, 31, 1,387 and 2 inserted buffers
+before the second global route) and the same GRT-0304 warnings; it was stopped after
+that repair. After the second legalization, 8,575 cells
+stood where they stood after the clock tree stage but in another orientation (4,622
+from MY to R0, 4,330 from R180 to MX): the legalizer sets cells to their rows'
+orientation and so undoes the placement stage's mirroring. Pin access had been read
+once, at the start of the stage. For net ``_00000_`` the stored guides covered x 190.38
+to 191.52 um while its driver pin ``u_rst_sync.stage1$_DFF_P_/QN``, on a register
+flipped from MY to R0 in place, lay at x 191.77 um. When ``repair_timing -setup``
+then undid a move, the global router restored nets from their guides and reported
+GRT-0304 (pins not covered) on more than a thousand nets, mostly register outputs,
+and ``repair_design`` stopped on a part-routed net. Release 1.1's routing log has no
+GRT-0304 warning. Commit 03f3c9c reads pin
+access again after each legalization of the top's routing stage; the partitions'
+routing stages are unchanged.

@@ -22,6 +22,22 @@ an error: **the design is signed off at commit 302ec38**. `signoff/pending` is e
 Release 1.0 (commit fc047bb, `runs/release_1.0.rst`) passed the sign-off command at every
 level but missed flat timing (setup -9.7 ps, hold -5.0 ps).
 
+**A build from an empty checkout at release 1.1's inputs did not finish.** Started at
+32abf7b (the flow of 302ec38), it gave SIGNOFF PASS for `tru_rbuf` and `tru_drain` with
+release 1.1's figures, but the top's routing stage stopped (RSZ-0074, a net routed
+globally to 9 of its 10 pins). Its placement differed from release 1.1's in the
+orientation of 11 registers, and with it the repair took a path that release 1.1's did
+not: the legalizer had undone the placement's mirroring of about 8,600 cells while the
+global router still mapped their pins by the access points of the stage's start, and an
+undo in `repair_timing` restored nets from guides that missed those pins. Commit
+03f3c9c reads pin access again after each legalization of the top's routing stage
+(`runs/release_1.1.rst`, "A build from an empty checkout"). **The flow at HEAD is not yet
+signed off**: a `make signoff` from a clean checkout of 03f3c9c with an empty build was
+started at 03:23 UTC on 2026-12-26 and had not ended when this was written. In a trial
+of the top's routing stage on the failed build's clock tree database, the changed stage
+reached its last global route with hold buffers at 9.2% of the cell area (8.1% in
+release 1.1; limit 10%).
+
 ## Targets and results
 
 Every figure comes from release 1.1 (`runs/release_1.1.rst`, commit 302ec38): the
@@ -99,15 +115,20 @@ Closed:
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each).
 
-Open: no check fails, and `signoff/pending` is empty. Weaknesses that stay:
+Open: on release 1.1 no check fails, and `signoff/pending` is empty. The flow at HEAD
+changes the top's routing stage (03f3c9c) and has no finished build yet, so HEAD is not
+signed off until that build passes. Weaknesses that stay:
 - Release 1.1 was not built from an empty build: it is release 1.0's clean-checkout
-  build with every stage whose inputs changed run again. A `make signoff` from a clean
-  checkout with an empty build was started at 32abf7b; synthesis, floorplan, placement
-  and the clock tree stage of both partitions and the return buffer's routing, ECO
-  and final databases came out byte for byte as release 1.1's, but the drain's routing
-  stage did not (8 threads, same inputs), so that run is a build of its own. It had not
-  ended when these records were written (`runs/release_1.1.rst`, "A build from an empty
-  checkout").
+  build with every stage whose inputs changed run again. The build from an empty
+  checkout of its inputs stopped in the top's routing stage (above); the one of
+  03f3c9c had not ended when these records were written.
+- The top's placement stage does not repeat byte for byte: `optimize_mirroring` flipped
+  8,967 cells in one run and 8,966 in another from the same global placement.
+- The top's hold at FF, estimated from global routes, swings by tens of ps between
+  global routes of one placement: after the second legalization of the failed build it
+  read -5.0 ps with the stage's first pin access, -35.8 ps with fresh pin access in the
+  same session, and -14.3 to -20.9 ps in new sessions, mostly on the return stations'
+  gated registers. Which of these the routed design follows was not established.
 - The global router drops the wires of the routed H-tree branches during the routing
   stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
