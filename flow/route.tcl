@@ -145,6 +145,56 @@ if {$level eq "tru_top"} {
 # detailed routing cannot finish it.
 pin_access
 set congestion_report $level_dir/reports/congestion.rpt
+
+# Keep the placement's mirroring through each legalization of the top
+#
+# The legalizer sets every cell to its row's orientation and so undoes the
+# mirroring that the placement stage chose: at the top about 9,100 cells
+# flipped back, most of them in place, with their pins a few um away from
+# where the clock tree, the leaf balance and the global router had taken
+# them. The router still mapped those pins by the access points read above,
+# so guides missed them; when repair_timing undid a move, the router
+# restored nets from those guides (GRT-0304 on over a thousand nets, mostly
+# register outputs) and left them part-routed, and repair_design stopped
+# (RSZ-0074). Reading pin access anew instead kept the flipped pins and
+# moved the top's hold estimate at FF from -5 to -36 ps, and hold repair
+# took the hold buffers to 10.5% of the cell area. So each cell gets back
+# the mirroring about its vertical axis that it had when pin access was
+# read (R0 and MY, MX and R180 swap; both are legal in any row), and pin
+# access is read again for the cells that the legalizer moved. The
+# partitions legalize once more before their last global route and repair
+# nothing after it; their mirroring is not restored.
+set placed_mirroring [dict create]
+if {$level eq "tru_top"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed_mirroring [$inst getName] [expr {[$inst getOrient] in {MY R180}}]
+  }
+}
+proc restore_mirroring {placed_mirroring} {
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_mirroring $name]} {
+      continue
+    }
+    set orient [$inst getOrient]
+    if {($orient in {MY R180}) == [dict get $placed_mirroring $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    $inst setOrient [dict get $flip $orient]
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+      utl::error FLW 226 "Mirroring $name moved it."
+    }
+    incr count
+  }
+  puts "route: $count cells mirrored back as placed"
+}
 set global_route_command global_route
 if {$level eq "tru_top"} {
   source $flow_dir/tru_top/partition_model.tcl
@@ -197,22 +247,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 25 -verbose
 repair_design -slew_margin 20 -cap_margin 20
 if {$level eq "tru_top"} {
-  # Pin access again after each legalization
-  #
-  # The legalizer sets every cell to its row's orientation, which undoes the
-  # placement stage's mirroring: about 8,600 of the top's cells flipped in
-  # place. The global router maps each pin to a tile by the access points of
-  # the stage's start, so a flipped cell's output could be routed in the tile
-  # beside it. When repair_timing then undid a move, the router restored the
-  # nets from their guides, found those pins uncovered (GRT-0304 on over a
-  # thousand nets) and left them part-routed, and repair_design stopped on
-  # one (RSZ-0074, a route to 9 of 10 pins). So the top reads pin access
-  # anew before each global route that follows a legalization. The partitions
-  # route globally once more after their legalization and repair nothing
-  # after it; their guides still take the access points of the stage's start.
   set placement_reach {-max_displacement {60 40}}
   foreach pass {1 2} {
     detailed_placement {*}$placement_reach
+    restore_mirroring $placed_mirroring
     pin_access
     $global_route_command -congestion_iterations 50 -congestion_report_file $level_dir/reports/congestion_repair.rpt
     estimate_parasitics -global_routing
