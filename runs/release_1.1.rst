@@ -346,6 +346,42 @@ flipped from MY to R0 in place, lay at x 191.77 um. When ``repair_timing -setup`
 then undid a move, the global router restored nets from their guides and reported
 GRT-0304 (pins not covered) on more than a thousand nets, mostly register outputs,
 and ``repair_design`` stopped on a part-routed net. Release 1.1's routing log has no
-GRT-0304 warning. Commit 03f3c9c reads pin
-access again after each legalization of the top's routing stage; the partitions'
-routing stages are unchanged.
+GRT-0304 warning.
+
+Three ways of running the top's routing stage were then compared on that same clock
+tree database (the failed build's), each to its last global route, and one of them in
+a second build from an empty checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing stage
+     - after the second legalization: setup SS / hold FF
+     - last global route: hold buffers, setup SS, hold FF
+   * - release 1.1's (pin access read once)
+     - -5.2 ps / -5.0 ps
+     - stopped with RSZ-0074 before it
+   * - pin access read again after each legalization (03f3c9c)
+     - +4.8 ps / -35.8 ps (TNS -2,515.9 ps)
+     - 9.2%, +6.5 ps, -0.8 ps
+   * - placed mirroring restored (9,136 cells) and pin access read again (7e2d0e5)
+     - -12.1 ps / -11.1 ps (TNS -32.9 ps)
+     - 6.1%, +5.7 ps, -6.9 ps
+   * - placed mirroring restored, pin access not read again (trial only)
+     - -7.2 ps / -14.0 ps (TNS -140.1 ps)
+     - 6.0%, +5.7 ps, +0.9 ps
+   * - release 1.1's own build (its own placement), for comparison
+     - -15.9 ps / -27.4 ps
+     - 8.1%, -3.4 ps, -7.7 ps
+
+None of the three changed stages reported GRT-0304. A ``make signoff`` from a clean
+checkout of 03f3c9c with an empty build (started 03:23 UTC) gave SIGNOFF PASS for both
+partitions (29 passed each, release 1.1's figures; their views byte for byte release
+1.1's) and placed the top once more with another mirroring (8,964 cells); its routing
+stage read hold buffers at 7.8% after the second legalization and 10.5% at the last
+global route, with setup -60.9 ps (TNS -4,397.9 ps) at SS, and the run was stopped
+there. Commit 7e2d0e5 keeps the placement's mirroring about each cell's vertical axis
+through each legalization of the top's routing stage (R0 and MY, MX and R180 swap,
+legal in any row) and then reads pin access again, so that no access point is stale;
+the partitions' routing stages are unchanged. A ``make signoff`` from a clean checkout
+of 7e2d0e5 with an empty build was started at 05:58 UTC.

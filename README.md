@@ -25,18 +25,22 @@ level but missed flat timing (setup -9.7 ps, hold -5.0 ps).
 **A build from an empty checkout at release 1.1's inputs did not finish.** Started at
 32abf7b (the flow of 302ec38), it gave SIGNOFF PASS for `tru_rbuf` and `tru_drain` with
 release 1.1's figures, but the top's routing stage stopped (RSZ-0074, a net routed
-globally to 9 of its 10 pins). Its placement differed from release 1.1's in the
-orientation of 11 registers, and with it the repair took a path that release 1.1's did
-not: the legalizer had undone the placement's mirroring of about 8,600 cells while the
-global router still mapped their pins by the access points of the stage's start, and an
-undo in `repair_timing` restored nets from guides that missed those pins. Commit
-03f3c9c reads pin access again after each legalization of the top's routing stage
-(`runs/release_1.1.rst`, "A build from an empty checkout"). **The flow at HEAD is not yet
-signed off**: a `make signoff` from a clean checkout of 03f3c9c with an empty build was
-started at 03:23 UTC on 2026-12-26 and had not ended when this was written. In a trial
-of the top's routing stage on the failed build's clock tree database, the changed stage
-reached its last global route with hold buffers at 9.2% of the cell area (8.1% in
-release 1.1; limit 10%).
+globally to 9 of its 10 pins). The cause: the legalizer in that stage sets every cell
+to its row's orientation and so undid the placement's mirroring of about 9,100 cells,
+while the global router still mapped their pins by the access points read before; an
+undo in `repair_timing` then restored nets from guides that missed those pins. Its
+placement differed from release 1.1's in the orientation of 11 registers; release 1.1's
+routing log has no restore warning. Reading pin access again alone (03f3c9c) gave the top
+10.5% hold buffers and -60.9 ps of setup at global route in a second build from an empty
+checkout, which was stopped. Since 7e2d0e5 the top's routing stage gives each cell back
+its placed mirroring after each legalization and then reads pin access again: on the
+failed build's clock tree database its last global route read 6.1% hold buffers, setup
++5.7 ps and no restore warning, against 8.1% and -3.4 ps in release 1.1
+(`runs/release_1.1.rst`, "A build from an empty checkout").
+
+**The flow at HEAD is not yet signed off.** It differs from release 1.1's only in the
+top's routing stage. A `make signoff` from a clean checkout of 7e2d0e5 with an empty
+build was started at 05:58 UTC on 2026-12-26 and had not ended when this was written.
 
 ## Targets and results
 
@@ -116,19 +120,25 @@ Closed:
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each).
 
 Open: on release 1.1 no check fails, and `signoff/pending` is empty. The flow at HEAD
-changes the top's routing stage (03f3c9c) and has no finished build yet, so HEAD is not
+changes the top's routing stage (7e2d0e5) and has no finished build yet, so HEAD is not
 signed off until that build passes. Weaknesses that stay:
 - Release 1.1 was not built from an empty build: it is release 1.0's clean-checkout
   build with every stage whose inputs changed run again. The build from an empty
   checkout of its inputs stopped in the top's routing stage (above); the one of
-  03f3c9c had not ended when these records were written.
+  7e2d0e5 had not ended when these records were written.
 - The top's placement stage does not repeat byte for byte: `optimize_mirroring` flipped
   8,967 cells in one run and 8,966 in another from the same global placement.
-- The top's hold at FF, estimated from global routes, swings by tens of ps between
-  global routes of one placement: after the second legalization of the failed build it
-  read -5.0 ps with the stage's first pin access, -35.8 ps with fresh pin access in the
-  same session, and -14.3 to -20.9 ps in new sessions, mostly on the return stations'
-  gated registers. Which of these the routed design follows was not established.
+- The top's hold at FF, estimated from global routes after the second legalization,
+  moved with the cells that the legalizer flipped: -5.0 ps with release 1.1's flow
+  (pins read where they had been), -35.8 ps with pin access read again, -11.1 ps with
+  the mirroring kept (7e2d0e5), all on one placement. New sessions' global routes of
+  that legalized database read -14.3 to -20.9 ps; why a new session reads differently
+  from the stage's own session was not established.
+- The partitions' routing stages still legalize once more before their last global
+  route, which undoes their placement's mirroring; no repair follows there, so no
+  guide is restored, but their guides take the access points of the stage's start.
+- The new check in the top's routing stage that a cell mirrored back keeps its place
+  (FLW 226) has not been seen to fail.
 - The global router drops the wires of the routed H-tree branches during the routing
   stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
