@@ -383,5 +383,10 @@ global route, with setup -60.9 ps (TNS -4,397.9 ps) at SS, and the run was stopp
 there. Commit 7e2d0e5 keeps the placement's mirroring about each cell's vertical axis
 through each legalization of the top's routing stage (R0 and MY, MX and R180 swap,
 legal in any row) and then reads pin access again, so that no access point is stale;
-the partitions' routing stages are unchanged. A ``make signoff`` from a clean checkout
-of 7e2d0e5 with an empty build was started at 05:58 UTC.
+the partitions' routing stages are unchanged. The routing stage of 7e2d0e5, run whole on
+the failed build's clock tree database (8 threads), ended with 0 routing violations
+after 2,450 s: hold buffers 6.1% of the cell area, setup +12.1 ps at SS, hold -10.4 ps
+(TNS -41.3 ps) at FF, which the ECO stage is there to repair; release 1.1's routing
+stage ended at 8.1%, +10.4 ps and -8.0 ps (TNS -52.0 ps). A ``make signoff`` from a
+clean checkout of 7e2d0e5 with an empty build was started at 05:58 UTC; it had not
+ended when this record was written.

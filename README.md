@@ -35,8 +35,9 @@ routing log has no restore warning. Reading pin access again alone (03f3c9c) gav
 checkout, which was stopped. Since 7e2d0e5 the top's routing stage gives each cell back
 its placed mirroring after each legalization and then reads pin access again: on the
 failed build's clock tree database its last global route read 6.1% hold buffers, setup
-+5.7 ps and no restore warning, against 8.1% and -3.4 ps in release 1.1
-(`runs/release_1.1.rst`, "A build from an empty checkout").
++5.7 ps and no restore warning, against 8.1% and -3.4 ps in release 1.1, and the whole
+stage ended with 0 routing violations, setup +12.1 ps and hold -10.4 ps at FF for the
+ECO stage to repair (`runs/release_1.1.rst`, "A build from an empty checkout").
 
 **The flow at HEAD is not yet signed off.** It differs from release 1.1's only in the
 top's routing stage. A `make signoff` from a clean checkout of 7e2d0e5 with an empty
