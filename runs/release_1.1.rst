@@ -258,7 +258,11 @@ build's line for line after the header.
 So each partition's fast view carries clock-to-output about 4% long, and the top's
 own run reads hold into its registers that much better than flat timing does. The
 top's ECO floor of 6 ps leaves +3.0 ps flat. The flow does not yet write a hold view
-from the minimum analysis.
+from the minimum analysis. A trial outside the build wrote the drain's fast view once
+more from copies of the FF Liberty files in which each pin's rise and fall capacitance
+took the low end of its range (and the ranges were left out): its ``rq_slot[4]`` arc
+read 226.28 ps at 1.44 fF, against 224.96 ps for the minimum-delay path and 234.20 ps
+in the view of the build.
 
 Views and tables
 ----------------

@@ -173,7 +173,9 @@ signed off until that build passes. Weaknesses that stay:
   capacitance from the Liberty ranges, and the model ignores the timing derates. So the
   fast views read clock-to-output about 4% long and hide that much hold at the top; the
   top's 6 ps floor leaves +3.0 ps flat. The views are not yet written from the minimum
-  analysis (`runs/release_1.1.rst`, "Flat hold against the partitions' fast views").
+  analysis; a trial view written from Liberty copies whose pin capacitances take the
+  low end of their ranges read that arc within 1.3 ps of the minimum-delay path
+  (`runs/release_1.1.rst`, "Flat hold against the partitions' fast views").
 - `alloc_valid` still takes 68.6 ps in the top at placement (its drain pin takes
   15.5 fF behind a BUFx2) against the 40 ps that the drain's constraints allow; flat
   setup there is +18.1 ps.
