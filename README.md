@@ -127,8 +127,6 @@ signed off until that build passes. Weaknesses that stay:
   build with every stage whose inputs changed run again. The build from an empty
   checkout of its inputs stopped in the top's routing stage (above); the one of
   7e2d0e5 had not ended when these records were written.
-- The top's placement stage does not repeat byte for byte: `optimize_mirroring` flipped
-  8,967 cells in one run and 8,966 in another from the same global placement.
 - The top's hold at FF, estimated from global routes after the second legalization,
   moved with the cells that the legalizer flipped: -5.0 ps with release 1.1's flow
   (pins read where they had been), -35.8 ps with pin access read again, -11.1 ps with
@@ -147,11 +145,15 @@ signed off until that build passes. Weaknesses that stay:
   level whole runs (12.5 GB beside 14.2 GB on the drain), so two levels' ECO stages
   side by side can exhaust the machine's 47 GB; a trial was killed so.
 - The drain's clock tree stage wrote two different databases in two runs at 4 threads
-  from the same placement; the cause is not known, and the drain now runs at 8. Its
-  routing stage at 8 threads wrote a database with other bytes from the same inputs,
-  but the DEF written from each is the same file, the parasitics differ only in their
-  date line and the two logs only in run times (`runs/release_1.1.rst`, "A build from
-  an empty checkout"); what differs inside the database was not read.
+  from the same placement, and did so at 8 threads in the build of 7e2d0e5 as well: its
+  log differs from release 1.1's only in `optimize_mirroring` (18,705 cells mirrored
+  against 18,704) and what follows from it. The top's placement stage differs between
+  runs the same way (8,966, 8,967 and 8,964 cells). So `optimize_mirroring` does not
+  repeat at a fixed thread count; the flow does not yet run it in a way that repeats.
+  The drain's routing stage at 8 threads wrote a database with other bytes from the
+  same inputs, but the DEF written from each is the same file, the parasitics differ
+  only in their date line and the two logs only in run times (`runs/release_1.1.rst`,
+  "A build from an empty checkout"); what differs inside the database was not read.
 - The top's static IR drop rose from 1.28% / 1.58% (VDD / VSS, release 1.0) to
   1.55% / 1.74% in release 1.1, worst inside `u_drain` (limit 2.5%). The drop analysis
   reports each partition at one point, its centre, and the worst point is the drain's:
