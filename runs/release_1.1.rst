@@ -393,4 +393,8 @@ after 2,450 s: hold buffers 6.1% of the cell area, setup +12.1 ps at SS, hold -1
 (TNS -41.3 ps) at FF, which the ECO stage is there to repair; release 1.1's routing
 stage ended at 8.1%, +10.4 ps and -8.0 ps (TNS -52.0 ps). A ``make signoff`` from a
 clean checkout of 7e2d0e5 with an empty build was started at 05:58 UTC; it had not
-ended when this record was written.
+ended when this record was written. By 06:51 UTC its return buffer had passed its
+sign-off run (``SIGNOFF PASS tru_rbuf: 29 passed``; final.odb and timing views byte for
+byte release 1.1's) and its drain was in the ECO stage, after a clock tree stage whose
+database differs from release 1.1's by ``optimize_mirroring`` (18,705 cells mirrored
+against 18,704).
