@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
 source $flow_dir/clock_tools.tcl
+source $flow_dir/route_markers.tcl
 set_thread_count $threads
 set sdc_file [file join [file dirname $flow_dir] constraints $level.sdc]
 set stage_start [clock seconds]
@@ -180,6 +181,8 @@ if {$rerouted} {
   set violations [drt::detailed_route_num_drvs]
   puts [format "eco: whole level routed again in a new session, %d violations after %d s" \
     $violations [expr {[clock seconds] - $stage_start}]]
+  set violations [route_marked_nets_again $violations $level_dir/reports/eco_drc.rpt \
+    $level_dir/logs/eco_maze.log eco]
   if {$violations > 0} {
     save_eco $violations
   }
@@ -541,9 +544,14 @@ puts "eco: [llength $changed] cells changed, [dict size $touched] nets touched, 
 
 # Route the touched nets
 #
-# When the router stops on a pin with no access point, or leaves a marker,
-# the legalized database goes to a new session without its signal wires
-# and is routed whole there (see above).
+# The nets that the router's markers name are routed again from their
+# guides (flow/route_markers.tcl): in a build of the drain from an empty
+# checkout, the incremental route after the repair on the whole level's new
+# routes left one M4 spacing marker beside the metadata macro, which failed
+# the stage. When the router stops on a pin with no access point, or a
+# marker stays, the legalized database goes to a new session without its
+# signal wires and is routed whole there (see above); in the session that
+# routes the level whole, a marker that stays fails the stage.
 level_global_route -end_incremental -congestion_report_file $level_dir/reports/eco_congestion.rpt
 dict for {name shadow} $branch_shadows {
   set net [$block findNet $name]
@@ -567,6 +575,8 @@ if {$failed} {
 } else {
   puts [format "eco: detailed route done after %d s with %d violations" \
     [expr {[clock seconds] - $stage_start}] $violations]
+  set violations [route_marked_nets_again $violations $level_dir/reports/eco_drc.rpt \
+    $level_dir/logs/eco_maze.log eco]
 }
 if {$violations != 0 && $rerouted} {
   save_eco [expr {$violations < 0 ? 1 : $violations}]
