@@ -121,17 +121,24 @@ proc save_eco {violations} {
 #
 # The repair session below writes its legalized database without signal
 # wires to eco_placed.odb and starts this script again with ECO_PHASE set to
-# reroute. The level is then routed afresh, globally and in detail, as
-# the routing stage routes it, and repaired once more on the new routes with
-# the same steps as the first session; what that repair changes is routed
-# incrementally, and a marker left then fails the stage. It must be a new
-# session: the router finds
+# reroute. The level is then routed in detail afresh from the global routes
+# that the database keeps for every net (those of the routing stage, and the
+# repair session's incremental ones for the nets that it changed), and
+# repaired once more on the new routes with the same steps as the first
+# session; what that repair changes is routed incrementally, and a marker
+# left then fails the stage. It must be a new session: the router finds
 # each pin's access points once a session, and in a session that read the
 # routed database it finds them among the wires still there. On the drain
 # that left pins with no access point (DRT-1231) with no net changed at all,
 # and 3,480 markers on the router's tile edges that 64 rounds, a round over
 # every marked net and a whole reroute in the same session all left as
 # they were.
+#
+# The global routes are kept, not made again: in a build of the drain from
+# an empty checkout, a new global route of the whole level here moved fast
+# hold from -1.1 ps to -10.1 ps, the repair that followed changed 99 cells
+# and its incremental route left a marker. The top's H-tree branches keep
+# their wires throughout.
 set rerouted [expr {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "reroute"}]
 
 # Repeat rounds
@@ -159,27 +166,16 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds 3
 set eco_hold_floor [expr {$level eq "tru_top" ? 6.0 : 4.0}]
 if {$rerouted} {
-  # The top routes its H-tree branches first, in a session of their own, as
-  # its routing stage does
-  set placed_db $level_dir/eco_placed.odb
-  if {$level eq "tru_top"} {
-    exec env LEVEL=$level BUILD=$build THREADS=$threads HTREE_INPUT=eco_placed.odb HTREE_OUTPUT=eco_placed_htree.odb \
-      [lindex [auto_execok openroad] 0] -no_init -no_splash -exit -threads $threads \
-      $flow_dir/tru_top/htree_preroute.tcl >@ stdout 2>@ stderr
-    set placed_db $level_dir/eco_placed_htree.odb
-  }
-  open_level $placed_db
+  open_level $level_dir/eco_placed.odb
   read_sdc $sdc_file
   set_level_routing_layers
-  pin_access
-  level_global_route -congestion_iterations 50 -congestion_report_file $level_dir/reports/eco_congestion_full.rpt -verbose
   detailed_route \
     -output_drc $level_dir/reports/eco_drc.rpt \
     -output_maze $level_dir/logs/eco_maze.log \
     -droute_end_iter 64 \
     -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  puts [format "eco: whole level routed again in a new session, %d violations after %d s" \
+  puts [format "eco: whole level routed again from its global routes in a new session, %d violations after %d s" \
     $violations [expr {[clock seconds] - $stage_start}]]
   set violations [route_marked_nets_again $violations $level_dir/reports/eco_drc.rpt \
     $level_dir/logs/eco_maze.log eco]
@@ -584,10 +580,15 @@ if {$violations != 0 && $rerouted} {
 if {$violations != 0} {
   set unwired 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unwired
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "htree_rule"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
   }
   write_db $level_dir/eco_placed.odb
   puts "eco: $unwired wires removed, the level is routed whole in a new session"
