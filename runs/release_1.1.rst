@@ -398,3 +398,66 @@ sign-off run (``SIGNOFF PASS tru_rbuf: 29 passed``; final.odb and timing views b
 byte release 1.1's) and its drain was in the ECO stage, after a clock tree stage whose
 database differs from release 1.1's by ``optimize_mirroring`` (18,705 cells mirrored
 against 18,704).
+
+The drain's ECO stage in the build of 7e2d0e5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine's stop ended that run in the drain's ECO stage; started again in the same
+clone at 06:58 UTC, the stage ran whole again and failed at 08:27 UTC:
+
+.. code-block:: text
+
+   eco: round 1 done in 1303 s, 0 violations, fast hold wns -1.1 ps, 1 slew misses
+   eco: round 2 put 8 delay cells in front of hold endpoints
+   [ERROR DRT-1231] Pin u_return.g_return\[3\].captured\[34\]$_DFF_P_/SE does not have access point
+   eco: 37637 wires removed, the level is routed whole in a new session
+   eco: whole level routed again in a new session, 0 violations after 2014 s
+   eco after the whole route: fast setup wns 57.7 ps tns 0.0 ps, hold wns -10.1 ps tns -10.1 ps
+   eco: 99 cells changed, 1056 nets touched, 978 wires removed
+   eco: detailed route done after 3097 s with 1 violations
+   [ERROR FLW-0242] 1 routing violations remain after the ECO.
+
+The marker was an M4 metal spacing between the metadata macro ``u_metadata.u_macro``
+and ``net9638`` at (28.69, 15.41) um, beside the macro's pins, where the routing stage
+already routes its marked nets again. Round 1 left fast hold at -1.1 ps against the
+partitions' 4 ps floor, so round 2 ran; its router stopped on the scan enable of a
+register whose neighbours' wires had been removed, and the fallback routed the whole
+level from a new global route, which moved hold by 9 ps and set off a repair of 99
+cells. Two changes followed:
+
+- 4b3ac42: the ECO stage routes the nets that the router's markers name again from
+  their guides, two rounds, before it gives up (``flow/route_markers.tcl``, the
+  routing stage's loop as a procedure; the routing stage keeps its inline copy, since
+  changing it would rerun every level's routing).
+- 0b3a282: after a pin without access point, the new session routes the level in
+  detail from the global routes that the database keeps (every net has its guides:
+  the routing stage's, and the failed session's incremental ones for what it
+  changed), instead of routing it globally afresh. The top's H-tree branches keep
+  their wires, so the top no longer routes them again in that session.
+
+The second was tried on the failed round 2's legalized database (``eco_placed.odb``,
+8 threads, the stage's code of 0b3a282):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after round 2's pin failure
+     - whole route
+     - after it: setup SS (scan_en free) / hold FF
+     - repair
+     - end of the round: setup SS (scan_en at 0) / hold FF, markers
+   * - new global route (7e2d0e5)
+     - 0 markers, 2,014 s
+     - -61.3 ps / -10.1 ps
+     - 99 cells
+     - stage failed, 1 marker
+   * - global routes kept (0b3a282)
+     - 0 markers, 2,091 s
+     - -19.7 ps / +6.2 ps
+     - 10 cells
+     - +21.8 ps / +8.1 ps, 0 markers, 0 slew misses
+
+The run in the clean clone was pulled forward to 4b3ac42 (stopped at 09:03 UTC, while
+the old fallback ran beside the trial and the machine's memory ran short) and then to
+0b3a282, and started again at 09:04 UTC; only the stages whose inputs changed ran again
+(both partitions' ECO stages, and what follows them).

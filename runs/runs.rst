@@ -483,3 +483,53 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Release 1.1 (``runs/release_1.1.rst``)
+   * - all levels
+     - 32abf7b
+     - ``make -j3 SIGNOFF_CORES=3 signoff`` from a clean checkout (release 1.1's inputs) with an empty build: both partitions SIGNOFF PASS with release 1.1's figures; the top's routing stage stopped with RSZ-0074 after its legalizer undid the placement's mirroring of about 9,100 cells
+     - +36.6 / +7.1 ps
+     - 0 ps
+     - +6.6 / +5.6 ps
+     - 
+     - 0
+     - 
+     - Release 1.1, "A build from an empty checkout"
+   * - ``tru_top``
+     - 03f3c9c
+     - the same from a clean checkout with pin access read again after each legalization: partitions SIGNOFF PASS; the top's last global route read hold buffers 10.5% and setup -60.9 ps, stopped
+     - -60.9 ps (top, global route)
+     - -4,397.9 ps
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1, "A build from an empty checkout"
+   * - ``tru_top``
+     - 7e2d0e5
+     - the routing stage with the placed mirroring restored, on the failed build's clock tree database: 0 markers, hold buffers 6.1%
+     - +12.1 ps (flow)
+     - 0 ps
+     - -10.4 ps (flow)
+     - 0
+     - 0
+     - 
+     - Release 1.1, "A build from an empty checkout"
+   * - ``tru_drain``
+     - 7e2d0e5
+     - ECO stage in the build from a clean checkout: round 2 stopped with DRT-1231, the whole level routed from a new global route, one marker left, FLW-0242
+     - 
+     - 
+     - -10.1 ps (flow, before the last repair)
+     - 
+     - 1
+     - 
+     - Release 1.1, "The drain's ECO stage in the build of 7e2d0e5"
+   * - ``tru_drain``
+     - 0b3a282
+     - trial of the ECO stage's fallback on that round's legalized database: the level routed in detail from the kept global routes, 10 cells repaired, 0 markers
+     - +21.8 ps (flow, scan_en at 0)
+     - 0 ps
+     - +8.1 ps (flow)
+     - 0
+     - 0
+     - 
+     - Release 1.1, "The drain's ECO stage in the build of 7e2d0e5"
