@@ -583,11 +583,17 @@ groups matched by their means alone, before the cluster pads described below.
 The tree's own nets are held to M6 and M7 under the rule ``htree_rule``; the leaf
 trees below the top's two leaf taps route on the signal layers. The branch net from
 ``htree_centre`` and the two hub nets are routed in detail before any other net of the
-top (``flow/tru_top/htree_preroute.tcl``), because the ``rs_data`` bus fills M6 in the
+top (``flow/clock_preroute.tcl``), because the ``rs_data`` bus fills M6 in the
 channel between the arms: routed together with the rest, the west branch once
 detoured over 351 um for 128 um between its pins and clocked every partition 104 ps
 late. The routing stage times these branches with their extracted capacitance until it
-extracts the whole top. For another outline,
+extracts the whole top. Each partition routes its tree's trunks the same way ahead of
+its other nets: every clock net above the leaf buffers, on M4 and M5, except the
+trees' root nets, which carry the tree builder's non-default rule; the cells on them
+are held in place. Routed together with the rest, the drain's
+trunks took detours of 20 to 25 um through the rip-up rounds of its global route in
+one build and clocked the fourth return group's registers 24 ps late, which put the
+drain's port register skew at 54.2 ps against its 45.5 ps. For another outline,
 put the partitions' ``clk`` pins where their channels meet; the script then finds the
 taps, the hubs' places and the centre buffer's place by query, as said above.
 

@@ -17,8 +17,8 @@ finish_source = $(or $(FINISH_SOURCE_$(1)),$(FINISH_SOURCE))
 cts_inputs = $(BACKEND_COMMON) flow/cts.tcl constraints/$(1).sdc $(BUILD)/$(1)/place.odb \
   $(if $(filter tru_rbuf,$(1)),$(BUILD)/tru_drain/cts.odb) \
   $(if $(filter tru_top,$(1)),flow/htree.tcl flow/tru_top/clock_layers.tcl flow/tru_top/leaf_balance.tcl $(TOP_PARTITION_VIEWS) $(PARTITIONS:%=$(BUILD)/%/final.odb))
-route_inputs = $(BACKEND_COMMON) flow/route.tcl constraints/$(1).sdc $(BUILD)/$(1)/cts.odb \
-  $(if $(filter tru_top,$(1)),flow/tru_top/clock_layers.tcl flow/tru_top/partition_model.tcl flow/tru_top/leaf_balance.tcl flow/tru_top/htree_preroute.tcl $(TOP_PARTITION_VIEWS))
+route_inputs = $(BACKEND_COMMON) flow/route.tcl flow/clock_preroute.tcl flow/route_markers.tcl constraints/$(1).sdc $(BUILD)/$(1)/cts.odb \
+  $(if $(filter tru_top,$(1)),flow/tru_top/clock_layers.tcl flow/tru_top/partition_model.tcl flow/tru_top/leaf_balance.tcl $(TOP_PARTITION_VIEWS))
 finish_inputs = $(BACKEND_COMMON) flow/finish.tcl constraints/$(1).sdc $(BUILD)/$(1)/$(call finish_source,$(1)).odb \
   $(if $(filter tru_top,$(1)),$(TOP_PARTITION_VIEWS) $(PARTITIONS:%=$(BUILD)/%/final.gds))
 

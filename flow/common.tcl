@@ -154,3 +154,43 @@ proc apply_flow_settings {} {
   apply_dont_use
   set_wire_estimates
 }
+
+# Set a level's routing layers and its reserved routing capacity
+#
+# The partitions route on M1 to M5 and the top on M1 to M7. The clock layer
+# range binds only clock nets that drive no register, that is the trees'
+# trunks: M4 and M5 in a partition, where the clock wire estimate of the
+# earlier stages lies, and M6 and M7 for the H-tree at the top.
+#
+# M2 carries the followpin rails and most pin access, so it gets the largest
+# reduction. At the top M6 and M7 also carry the H-tree and the power straps,
+# which global routing already sees as blockages. In a partition every net of
+# a macro pair runs along the 10 um channel in front of its pin edges, 424
+# nets in a return buffer against 485 tracks on M3 and M5, so those two keep
+# nearly all their capacity. A region adjustment over the channels alone
+# raised the M3 capacity a thousandfold instead, so it is not used.
+#
+# The top reserves less. The 1,024 rs_data nets leave the channel between
+# the arms at its west end and fan out to the drain's east-edge pins over
+# its whole height, and the 512 quad bits cross the channel between the
+# columns. The first pass overflows in both places, and the rip-up rounds
+# that clear it detour the buses and the top's clock-tree nets, which line
+# the same channels. Lower reductions shorten the detours. M6 and M7 over the
+# partitions hold only the straps and the H-tree, which the router already
+# sees as blockages.
+proc set_level_routing_resources {} {
+  global level
+  if {$level eq "tru_top"} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    set_global_routing_layer_adjustment M2 0.35
+    set_global_routing_layer_adjustment M3 0.20
+    set_global_routing_layer_adjustment M4-M5 0.10
+    set_global_routing_layer_adjustment M6-M7 0.05
+  } else {
+    set_routing_layers -signal M2-M5 -clock M4-M5
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.10
+    set_global_routing_layer_adjustment M4 0.20
+    set_global_routing_layer_adjustment M5 0.05
+  }
+}

@@ -34,21 +34,11 @@ proc open_level {database} {
 # global routes read the partitions as cells (see the routing stage).
 proc set_level_routing_layers {} {
   global level flow_dir
+  set_level_routing_resources
   if {$level eq "tru_top"} {
-    set_routing_layers -signal M2-M7 -clock M6-M7
     source $flow_dir/tru_top/clock_layers.tcl
     source $flow_dir/tru_top/partition_model.tcl
     demote_leaf_tree_nets
-    set_global_routing_layer_adjustment M2 0.35
-    set_global_routing_layer_adjustment M3 0.20
-    set_global_routing_layer_adjustment M4-M5 0.10
-    set_global_routing_layer_adjustment M6-M7 0.05
-  } else {
-    set_routing_layers -signal M2-M5 -clock M4-M5
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.10
-    set_global_routing_layer_adjustment M4 0.20
-    set_global_routing_layer_adjustment M5 0.05
   }
 }
 
@@ -59,6 +49,16 @@ proc level_global_route {args} {
   } else {
     global_route {*}$args
   }
+}
+
+# Tell the clock trunks that the routing stage routed ahead of the other
+# nets (flow/clock_preroute.tcl), and the H-tree's nets at the top
+proc kept_trunk {net} {
+  if {[odb::dbBoolProperty_find $net routed_ahead] ne "NULL"} {
+    return 1
+  }
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [$rule getName] eq "htree_rule"}]
 }
 
 # Define the extraction corner once a session
@@ -137,8 +137,8 @@ proc save_eco {violations} {
 # The global routes are kept, not made again: in a build of the drain from
 # an empty checkout, a new global route of the whole level here moved fast
 # hold from -1.1 ps to -10.1 ps, the repair that followed changed 99 cells
-# and its incremental route left a marker. The top's H-tree branches keep
-# their wires throughout.
+# and its incremental route left a marker. The clock trunks keep their
+# wires throughout.
 set rerouted [expr {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "reroute"}]
 
 # Repeat rounds
@@ -233,16 +233,15 @@ foreach net [$block getNets] {
     [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
-# Copy the top's routed H-tree branches onto shadow nets
+# Copy the routed clock trunks onto shadow nets
 #
 # The global router destroys the wires of every net that it has marked as
-# changed, and in the routing stage it took a branch's wires with its pins
-# and cells unchanged. A branch that loses its wires here gets the copy back
-# before detailed routing (see the routing stage).
+# changed, and in the routing stage it took an H-tree branch's wires with
+# its pins and cells unchanged. A trunk that loses its wires here gets the
+# copy back before detailed routing (see the routing stage).
 set branch_shadows [dict create]
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "htree_rule" && [$net getWire] ne "NULL"} {
+  if {[kept_trunk $net] && [$net getWire] ne "NULL"} {
     set shadow [odb::dbNet_create $block [$net getName]_shadow]
     [odb::dbWire_create $shadow] append [$net getWire]
     dict set branch_shadows [$net getName] $shadow
@@ -497,9 +496,8 @@ foreach inst [concat $changed $neighbours] {
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    # an H-tree branch at the top keeps its wires unless its pins change (below)
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "htree_rule"} {
+    # a clock trunk keeps its wires unless its pins change (below)
+    if {[kept_trunk $net]} {
       continue
     }
     dict set touched [$net getName] $net
@@ -520,12 +518,11 @@ foreach net [$block getNets] {
 # markers against the M1 and M2 rails at the clock buffers, which no later
 # round of the same session clears, a whole reroute included.
 #
-# The H-tree's branches at the top keep their wires unless their own pins
-# changed: routed again on the top's full channels, a branch detours (see
-# flow/tru_top/htree_preroute.tcl).
+# The clock trunks keep their wires unless their own pins changed: routed
+# again among the other nets, a trunk detours (see flow/clock_preroute.tcl).
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "htree_rule"} {
+  if {$rule ne "NULL" && ![kept_trunk $net]} {
     dict set touched [$net getName] $net
   }
 }
@@ -554,7 +551,7 @@ dict for {name shadow} $branch_shadows {
   set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {[$net getWire] eq "NULL" && [dict get $pins_before $name] == $count} {
     [odb::dbWire_create $net] append [$shadow getWire]
-    puts "eco: the H-tree branch $name lost its wires and gets its routed copy back"
+    puts "eco: the clock trunk $name lost its wires and gets its routed copy back"
   }
   odb::dbNet_destroy $shadow
 }
@@ -583,8 +580,7 @@ if {$violations != 0} {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "htree_rule"} {
+    if {[kept_trunk $net]} {
       continue
     }
     odb::dbWire_destroy [$net getWire]

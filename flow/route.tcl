@@ -3,22 +3,20 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
 source $flow_dir/clock_tools.tcl
+source $flow_dir/route_markers.tcl
 set_thread_count $threads
 set sdc_file [file join [file dirname $flow_dir] constraints $level.sdc]
 set stage_start [clock seconds]
 
 # Open the clock tree checkpoint with both corners
 #
-# At the top a session of its own first routes the H-tree's fixed branches
-# and writes cts_htree.odb (see flow/tru_top/htree_preroute.tcl).
-if {$level eq "tru_top"} {
-  exec env LEVEL=$level BUILD=$build THREADS=$threads \
-    [lindex [auto_execok openroad] 0] -no_init -no_splash -exit -threads $threads \
-    $flow_dir/tru_top/htree_preroute.tcl >@ stdout 2>@ stderr
-  read_db $level_dir/cts_htree.odb
-} else {
-  read_db $level_dir/cts.odb
-}
+# A session of its own first routes the clock trunks (the H-tree's fixed
+# branches at the top) and writes cts_preroute.odb (see
+# flow/clock_preroute.tcl).
+exec env LEVEL=$level BUILD=$build THREADS=$threads \
+  [lindex [auto_execok openroad] 0] -no_init -no_splash -exit -threads $threads \
+  $flow_dir/clock_preroute.tcl >@ stdout 2>@ stderr
+read_db $level_dir/cts_preroute.odb
 read_platform_liberty
 if {$level eq "tru_top"} {
   foreach partition $partitions {
@@ -32,6 +30,41 @@ set_wire_estimates
 set ::env(FREE_SCAN_ENABLE) 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Load the routed clock trunks with their extracted wire
+#
+# They have no global route, so the global-route estimate gives them no wire.
+# Their pins are recorded, since a trunk must reach the detailed router as
+# it was routed. Repair may not touch them or their cells.
+#
+# The global router destroys the wires of any net that it has marked as
+# changed, and after the first legalization the setup repair once took an
+# H-tree branch's wires away with its pins and cells unchanged (dont_touch
+# did not stop it). So each trunk's wires are also copied onto a shadow net
+# without pins, which the repairs and the estimates do not see and the
+# global router reads as an obstruction; a trunk that has lost its wires
+# gets the copy back before detailed routing, and the shadows are deleted.
+# The shadows are made before the first parasitics estimate: made after it,
+# on a return buffer, repair_design stopped with EST-0104 (inconsistent
+# parasitics state) after the global route's estimate.
+set routed_branches [dict create]
+source $level_dir/preroute_loads.tcl
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set name [$net getName]
+    set shadow [odb::dbNet_create $block ${name}_shadow]
+    [odb::dbWire_create $shadow] append [$net getWire]
+    dict set routed_branches $name [list [lsort [lmap iterm [$net getITerms] {$iterm getName}]] $shadow]
+    set_dont_touch [get_nets $name]
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+}
+puts "route: [dict size $routed_branches] clock trunks routed ahead"
 
 # Refuse a clock tree stage that missed setup by more than 50 ps
 #
@@ -60,83 +93,12 @@ if {$cts_setup_wns < -50.0} {
   utl::error FLW 220 [format "Setup WNS after the clock tree is %.1f ps, worse than -50 ps. Fix the placement or the tree first." $cts_setup_wns]
 }
 
-# Load the routed H-tree branches with their extracted wire
-#
-# They have no global route, so the global-route estimate gives them no wire.
-# Their pins are recorded, since a branch must reach the detailed router as
-# it was routed. Repair may not touch them or their cells.
-#
-# The global router destroys the wires of any net that it has marked as
-# changed, and after the first legalization the setup repair once took the
-# branch net's wires away with its pins and cells unchanged (dont_touch did
-# not stop it). So each branch's wires are also copied onto a shadow net
-# without pins, which the repairs and the estimates do not see and the
-# global router reads as an obstruction; a branch that has lost its wires
-# gets the copy back before detailed routing, and the shadows are deleted.
-set routed_branches [dict create]
-if {$level eq "tru_top"} {
-  source $level_dir/htree_loads.tcl
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      set name [$net getName]
-      set shadow [odb::dbNet_create $block ${name}_shadow]
-      [odb::dbWire_create $shadow] append [$net getWire]
-      dict set routed_branches $name [list [lsort [lmap iterm [$net getITerms] {$iterm getName}]] $shadow]
-      set_dont_touch [get_nets $name]
-      foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-          set_dont_touch [get_cells [[$iterm getInst] getName]]
-        }
-      }
-    }
-  }
-  puts "route: [dict size $routed_branches] H-tree branches routed ahead: [join [dict keys $routed_branches] {, }]"
-}
-
-# Set the routing layers
-#
-# The partitions route on M1 to M5 and the top on M1 to M7. The clock layer
-# range binds only clock nets that drive no register, that is the trees'
-# trunks: M4 and M5 in a partition, where the clock wire estimate of the
-# earlier stages lies, and M6 and M7 for the H-tree at the top.
-set top_layer [expr {$level eq "tru_top" ? "M7" : "M5"}]
-set clock_layers [expr {$level eq "tru_top" ? "M6-M7" : "M4-M5"}]
-set_routing_layers -signal M2-$top_layer -clock $clock_layers
+# Set the routing layers and reserve routing capacity (common.tcl)
+set_level_routing_resources
 if {$level eq "tru_top"} {
   # Hold only the H-tree's own nets to M6 and M7
   source $flow_dir/tru_top/clock_layers.tcl
   demote_leaf_tree_nets
-}
-
-# Reserve routing capacity by layer
-#
-# M2 carries the followpin rails and most pin access, so it gets the largest
-# reduction. At the top M6 and M7 also carry the H-tree and the power straps,
-# which global routing already sees as blockages. In a partition every net of
-# a macro pair runs along the 10 um channel in front of its pin edges, 424
-# nets in a return buffer against 485 tracks on M3 and M5, so those two keep
-# nearly all their capacity. A region adjustment over the channels alone
-# raised the M3 capacity a thousandfold instead, so it is not used.
-set_global_routing_layer_adjustment M2 0.45
-if {$level eq "tru_top"} {
-  # Reserve less at the top
-  #
-  # The 1,024 rs_data nets leave the channel between the arms at its west
-  # end and fan out to the drain's east-edge pins over its whole height, and
-  # the 512 quad bits cross the channel between the columns. The first pass
-  # overflows in both places, and the rip-up rounds that clear it detour the
-  # buses and the top's clock-tree nets, which line the same channels. Lower
-  # reductions shorten the detours. M6 and M7 over the partitions hold only
-  # the straps and the H-tree, which the router already sees as blockages.
-  set_global_routing_layer_adjustment M2 0.35
-  set_global_routing_layer_adjustment M3 0.20
-  set_global_routing_layer_adjustment M4-M5 0.10
-  set_global_routing_layer_adjustment M6-M7 0.05
-} else {
-  set_global_routing_layer_adjustment M3 0.10
-  set_global_routing_layer_adjustment M4 0.20
-  set_global_routing_layer_adjustment M5 0.05
 }
 
 # Route globally
@@ -274,17 +236,17 @@ report_stage_timing "global route" $level_dir/reports/grt.rpt
 # kit. A violation would still stop the stage.
 check_antennas -report_file $level_dir/reports/grt_antennas.rpt
 
-# Check that the routed H-tree branches kept their pins, and give back their wires
+# Check that the routed clock trunks kept their pins, and give back their wires
 set block [ord::get_db_block]
 dict for {name entry} $routed_branches {
   lassign $entry pins shadow
   set net [$block findNet $name]
   if {$net eq "NULL" || [lsort [lmap iterm [$net getITerms] {$iterm getName}]] ne $pins} {
-    utl::error FLW 225 "The routed H-tree branch $name changed its pins before detailed routing."
+    utl::error FLW 225 "The routed clock trunk $name changed its pins before detailed routing."
   }
   if {[$net getWire] eq "NULL"} {
     [odb::dbWire_create $net] append [$shadow getWire]
-    puts "route: the H-tree branch $name lost its wires in repair and gets its routed copy back"
+    puts "route: the clock trunk $name lost its wires in repair and gets its routed copy back"
   }
   odb::dbNet_destroy $shadow
 }
@@ -300,72 +262,9 @@ set violations [drt::detailed_route_num_drvs]
 puts [format "route: detailed route done after %d s with %d violations" \
   [expr {[clock seconds] - $stage_start}] $violations]
 
-# Route the nets with markers again
-#
-# The macros' M4 supply pins stop 48 nm inside their outline, and the router
-# can leave a short there beside a macro pin. Those nets lose their wires and
-# are routed again from their guides. In the second round every net of the
-# cells within 1 um of a marker goes too, because a return buffer's short
-# beside a mirrored macro's pin stood again after a round that freed only
-# its own net.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
-  set handle [open $level_dir/reports/route_drc.rpt]
-  set text [read $handle]
-  close $handle
-  set marked {}
-  foreach entry [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] {
-    lappend marked [$block findNet [string range $entry 4 end]]
-  }
-  if {$round == 2} {
-    set reach [expr {round(1.0 * $dbu)}]
-    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-      set ax0 [expr {round($x0 * $dbu) - $reach}]
-      set ay0 [expr {round($y0 * $dbu) - $reach}]
-      set ax1 [expr {round($x1 * $dbu) + $reach}]
-      set ay1 [expr {round($y1 * $dbu) + $reach}]
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $ax0 || [$box xMin] > $ax1 || [$box yMax] < $ay0 || [$box yMin] > $ay1} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] eq "NULL"} {
-            continue
-          }
-          # take only the pins of a macro that lie near the marker
-          if {[[$inst getMaster] isBlock]} {
-            set pin [$iterm getBBox]
-            if {[$pin xMax] < $ax0 || [$pin xMin] > $ax1 || [$pin yMax] < $ay0 || [$pin yMin] > $ay1} {
-              continue
-            }
-          }
-          lappend marked [$iterm getNet]
-        }
-      }
-    }
-  }
-  set rerouted 0
-  foreach net [lsort -unique $marked] {
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  if {!$rerouted} {
-    break
-  }
-  detailed_route \
-    -output_drc $level_dir/reports/route_drc.rpt \
-    -output_maze $level_dir/logs/route_maze.log \
-    -droute_end_iter 64 \
-    -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  puts [format "route: round %d routed %d nets again, %d violations after %d s" \
-    $round $rerouted $violations [expr {[clock seconds] - $stage_start}]]
-}
+# Route the nets with markers again (flow/route_markers.tcl)
+set violations [route_marked_nets_again $violations $level_dir/reports/route_drc.rpt \
+  $level_dir/logs/route_maze.log route]
 
 if {[check_antennas -report_file $level_dir/reports/route_antennas.rpt]} {
   utl::error FLW 222 "Antenna violations after detailed routing. See $level_dir/reports/route_antennas.rpt."
@@ -381,7 +280,7 @@ write_db $level_dir/route.odb
 #
 # The kit has one set of extraction rules. The parasitics are read once for
 # each corner, since a single read leaves the fast corner's hold a few ps off.
-# The H-tree branches' loads go first, since the extraction holds their wires.
+# The trunks' loads go first, since the extraction holds their wires.
 dict for {name entry} $routed_branches {
   set_load 0 [get_nets $name]
 }

@@ -1,8 +1,6 @@
 # Route the nets with markers again
 #
-# Used by the ECO stage. The routing stage holds the same loop inline, as it
-# stood when that stage last ran in the builds of record; moving it here
-# would rerun every level's routing for no change. The macros' M4 supply pins
+# Used by the routing stage and the ECO stage. The macros' M4 supply pins
 # stop 48 nm inside their outline, and the router can leave a short or a
 # spacing marker there beside a macro pin. The nets that a marker names lose
 # their wires and are routed again from their guides, which the database
