@@ -49,6 +49,7 @@
 #
 # It must be a session of its own: the detailed router finds the pins'
 # access points once a session, and here every other net is hidden from it.
+# It reads the clock tree checkpoint, which holds no stored access points.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
@@ -59,34 +60,6 @@ if {$level eq "tru_top"} {
 set stage_start [clock seconds]
 read_db $level_dir/cts.odb
 
-# Drop the access points that an earlier session stored
-#
-# A database that a session wrote after detailed routing holds the access
-# points of that session; the detailed router here once aborted in free()
-# while it wrote its own back (dbITerm::setAccessPoint, rebuilt top, 8
-# threads), and the same database with them removed routed the branches in
-# 109 s. The clock tree checkpoint has none stored, so this changes nothing
-# there.
-set block [ord::get_db_block]
-set stored_points [$block getAccessPoints]
-set pattern_indices [dict create]
-foreach inst [$block getInsts] {
-  dict set pattern_indices [$inst getPinAccessIdx] 1
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-foreach point $stored_points {
-  odb::dbAccessPoint_destroy $point
-}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    foreach index [dict keys $pattern_indices] {
-      $master clearPinAccess $index
-    }
-  }
-}
-puts "clock_preroute: [llength $stored_points] stored access points dropped"
 
 # Route with the routing stage's layers and reductions (common.tcl)
 set_level_routing_resources

@@ -169,6 +169,38 @@ if {$rerouted} {
   open_level $level_dir/eco_placed.odb
   read_sdc $sdc_file
   set_level_routing_layers
+
+  # Drop, at the top, the access points that the failed session stored
+  #
+  # The detailed router once aborted in free() while it wrote its own access
+  # points back over those of an earlier session (dbITerm::setAccessPoint,
+  # rebuilt top, 8 threads, in the H-tree pre-route that this session ran
+  # then); the same database with them removed routed in 109 s. The drain's
+  # legalized database routed whole with its 20,720 stored points and no
+  # marker, so the partitions keep them.
+  if {$level eq "tru_top"} {
+    set block [ord::get_db_block]
+    set stored_points [$block getAccessPoints]
+    set pattern_indices [dict create]
+    foreach inst [$block getInsts] {
+      dict set pattern_indices [$inst getPinAccessIdx] 1
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+    }
+    foreach point $stored_points {
+      odb::dbAccessPoint_destroy $point
+    }
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        foreach index [dict keys $pattern_indices] {
+          $master clearPinAccess $index
+        }
+      }
+    }
+    puts "eco: [llength $stored_points] stored access points dropped"
+  }
+
   detailed_route \
     -output_drc $level_dir/reports/eco_drc.rpt \
     -output_maze $level_dir/logs/eco_maze.log \
