@@ -423,7 +423,13 @@ already routes its marked nets again. Round 1 left fast hold at -1.1 ps against 
 partitions' 4 ps floor, so round 2 ran; its router stopped on the scan enable of a
 register whose neighbours' wires had been removed, and the fallback routed the whole
 level from a new global route, which moved hold by 9 ps and set off a repair of 99
-cells. Two changes followed:
+cells. Read on the round's databases (round 1's result and round 2's legalized
+database): none of the 17 changed cells is that register or stands in its row within
+1 um of it, and none of them or their row neighbours is on its scan enable net
+(``net4278``, 73 pins); the nearest changed cell, a resized buffer, stands 3 um away
+in the next row. Each round routes every clock net with a non-default rule again,
+the register's clock net among them. Why the router found no access point on that
+scan enable was not established. Two changes followed:
 
 - 4b3ac42: the ECO stage routes the nets that the router's markers name again from
   their guides, two rounds, before it gives up (``flow/route_markers.tcl``, the
@@ -461,3 +467,63 @@ The run in the clean clone was pulled forward to 4b3ac42 (stopped at 09:03 UTC, 
 the old fallback ran beside the trial and the machine's memory ran short) and then to
 0b3a282, and started again at 09:04 UTC; only the stages whose inputs changed ran again
 (both partitions' ECO stages, and what follows them).
+
+The drain's sign-off run in the build of 0b3a282
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the ECO stage of 0b3a282 the drain's stage ended as the trial had (round 2: setup
++21.8 ps with scan_en at 0, hold +8.1 ps, 0 markers, 0 slew misses), and the return
+buffer passed its sign-off run again (29 passed, release 1.1's figures). The drain's
+sign-off run failed one group:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk  0.054182 ns (at most 0.04545), u_return.g_return[3].captured[131]$_DFF_P_/CLK
+                          at 0.3247, mean 0.2706; 139 of 2527 port registers over
+   SIGNOFF FAIL tru_drain (not signed off): 28 passed; failed: clocks
+
+(TT 51.9 ps and FF 50.9 ps fail the same way; release 1.1 read 27.8 ps at SS, its
+latest port register ``captured[167]`` of the same group at 298.2 ps.) Setup +12.0 ps
+and hold +8.1 ps passed. The clock path to ``captured[131]`` at SS, read on the two
+final databases with their extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the path
+     - release 1.1
+     - this build
+   * - ``delaybuf_4_clk`` output net into the fourth return group's clock gate: load,
+       gate delay
+     - 15.2 fF, 39.7 ps
+     - 17.7 fF, 46.6 ps
+   * - branch net from ``clkbuf_1_0__f`` of that gate's tree to its leaf buffer
+       ``clkbuf_leaf_2``: load, wire and leaf buffer delay
+     - 29.7 fF, 60.5 ps
+     - 33.5 fF, 78.1 ps
+   * - clock pin, capture edge at 909 ps
+     - 1,182.5 ps
+     - 1,206.5 ps
+
+The cells of both nets stand in the same places in both builds (the clock tree
+stages differ only by one mirrored cell elsewhere). Their global-route guides do
+not: the gate's input net took 27.4 um of M4 and 84.4 um of M5 guides against
+28.5 um and 59.3 um, and the branch net 57.6 um and 89.5 um against 54.2 um and
+69.0 um. The drain's global route needs 16 rounds of rip-up to clear its overflow,
+and these nets, held to M4 and M5 as trunks of the tree, took their detours there.
+The routing stage's clock report had the registers' latest arrival at 353.8 ps
+against 327.5 ps in release 1.1 (316.7 ps after the clock tree in both).
+
+3492d87 routes every level's clock trunks ahead of its other nets, in a session of
+their own, as the top has routed its H-tree branches since release 1.0
+(``flow/clock_preroute.tcl``): in a partition every clock net without a port or a
+non-default rule that drives only clock buffers and clock gates, 53 nets in the
+drain and 24 in a return buffer, with their cells made FIRM so that no later
+legalization moves them; the ECO stage keeps their wires. Routed so on this
+build's clock tree database, the gate's input net takes 13.1 um of M4 and 39.3 um
+of M5 guides. A ``make signoff`` from a clean checkout of 3492d87 with an empty build
+was started at 11:30 UTC; its drain's clock tree database came out byte for byte
+release 1.1's (18,704 cells mirrored). It was pulled forward to 998e6b4 at 12:00 UTC,
+before any routing stage had ended, so that every stage from routing on runs at that
+commit: at the top, the ECO stage's fallback session now drops the access points that
+the failed session stored, which the H-tree pre-route did when that session ran it.

@@ -533,3 +533,23 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Release 1.1, "The drain's ECO stage in the build of 7e2d0e5"
+   * - ``tru_drain``
+     - 0b3a282
+     - the build from a clean checkout of 7e2d0e5, pulled forward: ECO stage as in the trial, then sign-off FAIL on ``clocks`` only: port register skew 54.2 ps against 45.5 ps, two trunk nets of the fourth return group's tree detoured in global routing
+     - +12.0 ps
+     - 0 ps
+     - +8.1 ps
+     - 
+     - 0
+     - 
+     - Release 1.1, "The drain's sign-off run in the build of 0b3a282"
+   * - ``tru_drain``
+     - 3492d87
+     - trial of the routing stage with the clock trunks routed ahead, on that build's clock tree database: first global route before repair setup -24.8 ps, hold -4.5 ps (against -46.0 and -30.6 ps); after repair hold buffers 8.2% (against 8.8%)
+     - -15.7 ps (flow, global route)
+     - -2,090.9 ps
+     - +0.9 ps (flow, global route)
+     - 0
+     - 
+     - 
+     - Release 1.1, "The drain's sign-off run in the build of 0b3a282"

@@ -40,19 +40,27 @@ stage ended with 0 routing violations, setup +12.1 ps and hold -10.4 ps at FF fo
 ECO stage to repair (`runs/release_1.1.rst`, "A build from an empty checkout").
 
 **The flow at HEAD is not yet signed off.** It differs from release 1.1's in the
-top's routing stage (7e2d0e5) and in the ECO stage (4b3ac42, 0b3a282). A `make signoff`
-from a clean checkout of 7e2d0e5 with an empty build, started at 05:58 UTC on
-2026-12-26, gave SIGNOFF PASS for `tru_rbuf` but failed in the drain's ECO stage: its
-second round stopped on a pin without access point (DRT-1231), the fallback routed the
-drain from a new global route, which moved hold by 9 ps, and the repair after it left
-one spacing marker beside the metadata macro (FLW-0242). The ECO stage now routes the
-nets that markers name again before it gives up (4b3ac42), and its fallback routes the
-level in detail from the global routes that the database keeps instead of routing it
-globally afresh (0b3a282); on the failed round's database that fallback ended the round
-with 0 markers, setup +21.8 ps and hold +8.1 ps in the flow's extraction
-(`runs/release_1.1.rst`, "The drain's ECO stage in the build of 7e2d0e5"). The same
-clone, pulled forward to 0b3a282, was started again at 09:04 UTC and had not ended when this was written: the return
-buffer passed its sign-off run again (29 passed) and the drain was in its ECO stage.
+top's routing stage (7e2d0e5), in the ECO stage (4b3ac42, 0b3a282) and in the routing
+stage of every level (3492d87). A `make signoff` from a clean checkout of 7e2d0e5 with
+an empty build, started at 05:58 UTC on 2026-12-26, gave SIGNOFF PASS for `tru_rbuf`
+but stopped in the drain's ECO stage: its second round stopped on a pin without access
+point (DRT-1231), the fallback routed the drain from a new global route, which moved
+hold by 9 ps, and the repair after it left one spacing marker beside the metadata
+macro (FLW-0242). The ECO stage now routes the nets that markers name again before it
+gives up (4b3ac42), and its fallback routes the level in detail from the global routes
+that the database keeps (0b3a282). Pulled forward to 0b3a282, that build's drain came
+out of its ECO stage with 0 markers, setup +21.8 ps and hold +8.1 ps in the flow's
+extraction, but its sign-off run failed on port register skew: 54.2 ps against
+45.5 ps (release 1.1: 27.8 ps). Two trunk nets of the tree of the fourth return group
+had taken detours of 20 to 25 um in the global route's rip-up rounds
+(`runs/release_1.1.rst`, "The drain's sign-off run in the build of 0b3a282"). Since
+3492d87 every level routes its clock trunks ahead of its other nets, as the top has
+routed its H-tree branches; on that build's clock tree database the drain's first
+global route then read setup -24.8 ps and hold -4.5 ps before repair, against -46.0 ps
+and -30.6 ps. A `make signoff` from a clean checkout of 3492d87 with an empty build was
+started at 11:30 UTC and pulled forward to 998e6b4 (the ECO stage's fallback at the top
+drops stored access points) at 12:00 UTC, before any routing stage had ended; it had
+not ended when this was written.
 
 ## Targets and results
 
@@ -132,24 +140,31 @@ Closed:
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each).
 
 Open: on release 1.1 no check fails, and `signoff/pending` is empty. The flow at HEAD
-changes the top's routing stage (7e2d0e5) and the ECO stage (4b3ac42, 0b3a282) and has
-no finished build yet, so HEAD is not signed off until that build passes. Weaknesses
-that stay:
+changes the top's routing stage (7e2d0e5), the ECO stage (4b3ac42, 0b3a282) and every
+level's routing stage (3492d87) and has no finished build yet, so HEAD is not signed
+off until that build passes. Weaknesses that stay:
 - Release 1.1 was not built from an empty build: it is release 1.0's clean-checkout
   build with every stage whose inputs changed run again. The build from an empty
-  checkout of its inputs stopped in the top's routing stage, and the one of 7e2d0e5 in
-  the drain's ECO stage (above); that build, pulled forward to 0b3a282, had not ended
-  when these records were written.
+  checkout of its inputs stopped in the top's routing stage, and the one of 7e2d0e5,
+  pulled forward to 0b3a282, failed the drain's sign-off run on port register skew
+  (above). The one of 3492d87 had not ended when these records were written.
+- The clock trunks routed ahead (3492d87) have been read on the drain's first global
+  route only, in a copy of the stage; the stage has not yet ended on any level, and the
+  top's routing stage, whose pre-route script and shadow handling it now shares, has not
+  run since the change.
 - The drain's second ECO round stopped with DRT-1231 on the scan enable of
   `u_return.g_return[3].captured[34]` in both runs of the stage on this build's
-  database (the stage repeats at 8 threads); why that pin loses its access points
-  when its neighbours' wires are removed was not found. The fallback costs about
-  50 minutes. It has not yet run on the top, where it now keeps the H-tree branches'
+  database (the stage repeats at 8 threads). Neither that register nor any cell
+  beside it changed in the round, and no changed cell or neighbour sits on its scan
+  enable net; each round does route every clock net with a non-default rule again,
+  its clock net among them, among the wires still in place. Why the router then
+  finds no access point on that pin was not established. The fallback costs about
+  50 minutes. It has not yet run on the top, where it now keeps the clock trunks'
   wires instead of routing them again.
-- `flow/route_markers.tcl` repeats the routing stage's inline loop that routes marked
-  nets again (`duplicates` lists the pair); the routing stage is to call it the next
-  time that stage changes for another reason, since the change reruns every level's
-  routing.
+- The drain's two builds from clean checkouts of 7e2d0e5 and 3492d87 have clock tree
+  databases that differ by one mirrored cell (`optimize_mirroring`), and the first one's
+  trunks detoured; that the trunks routed ahead no longer follow such small changes is
+  an expectation, not yet a measurement over several builds.
 - The top's hold at FF, estimated from global routes after the second legalization,
   moved with the cells that the legalizer flipped: -5.0 ps with release 1.1's flow
   (pins read where they had been), -35.8 ps with pin access read again, -11.1 ps with
