@@ -520,8 +520,36 @@ their own, as the top has routed its H-tree branches since release 1.0
 non-default rule that drives only clock buffers and clock gates, 53 nets in the
 drain and 24 in a return buffer, with their cells made FIRM so that no later
 legalization moves them; the ECO stage keeps their wires. Routed so on this
-build's clock tree database, the gate's input net takes 13.1 um of M4 and 39.3 um
-of M5 guides. A ``make signoff`` from a clean checkout of 3492d87 with an empty build
+build's clock tree database (a copy of the stage at 3492d87, 8 threads), the gate's
+input net takes 13.1 um of M4 and 39.3 um of M5 guides, and the whole stage ended so
+(flow's figures; setup with scan_en free, as the stage reports it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing stage of the drain
+     - before repair: setup SS / hold FF
+     - after repair: hold buffers
+     - end: markers, hold FF
+     - registers' clock arrival at SS, min / mean / max
+   * - release 1.1 (its own clock tree)
+     - -55.0 / -35.1 ps
+     - 8.9%
+     - 0, -1.8 ps
+     - 267.8 / 290.8 / 327.5 ps
+   * - build of 7e2d0e5 (trunks routed with the rest)
+     - -46.0 / -30.6 ps
+     - 8.8%
+     - 0, -22.9 ps
+     - 267.1 / 290.9 / 353.8 ps
+   * - trunks routed ahead (3492d87), same clock tree
+     - -24.8 / -4.5 ps
+     - 8.2%
+     - 0, +3.1 ps
+     - 234.8 / 267.3 / 289.7 ps
+
+The latest register arrival fell by 64 ps and the spread from 86.7 ps to 54.8 ps; the
+port register skew that sign-off judges was not measured on this copy. A ``make signoff`` from a clean checkout of 3492d87 with an empty build
 was started at 11:30 UTC; its drain's clock tree database came out byte for byte
 release 1.1's (18,704 cells mirrored). It was pulled forward to 998e6b4 at 12:00 UTC,
 before any routing stage had ended, so that every stage from routing on runs at that

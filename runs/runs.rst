@@ -545,11 +545,11 @@ named in the last column give the cause and the fix.
      - Release 1.1, "The drain's sign-off run in the build of 0b3a282"
    * - ``tru_drain``
      - 3492d87
-     - trial of the routing stage with the clock trunks routed ahead, on that build's clock tree database: first global route before repair setup -24.8 ps, hold -4.5 ps (against -46.0 and -30.6 ps); after repair hold buffers 8.2% (against 8.8%)
+     - trial of the routing stage with the clock trunks routed ahead, on that build's clock tree database: first global route before repair setup -24.8 ps, hold -4.5 ps (against -46.0 and -30.6 ps); after repair hold buffers 8.2% (against 8.8%); stage ended with 0 markers, clock arrivals 234.8 to 289.7 ps at SS (against 267.1 to 353.8 ps)
      - -15.7 ps (flow, global route)
      - -2,090.9 ps
-     - +0.9 ps (flow, global route)
+     - +3.1 ps (flow, extracted)
      - 0
-     - 
+     - 0
      - 
      - Release 1.1, "The drain's sign-off run in the build of 0b3a282"

@@ -55,9 +55,10 @@ extraction, but its sign-off run failed on port register skew: 54.2 ps against
 had taken detours of 20 to 25 um in the global route's rip-up rounds
 (`runs/release_1.1.rst`, "The drain's sign-off run in the build of 0b3a282"). Since
 3492d87 every level routes its clock trunks ahead of its other nets, as the top has
-routed its H-tree branches; on that build's clock tree database the drain's first
-global route then read setup -24.8 ps and hold -4.5 ps before repair, against -46.0 ps
-and -30.6 ps. A `make signoff` from a clean checkout of 3492d87 with an empty build was
+routed its H-tree branches; on that build's clock tree database the drain's routing
+stage then read setup -24.8 ps and hold -4.5 ps before repair (against -46.0 ps and
+-30.6 ps) and ended with 0 markers, hold +3.1 ps at FF (against -22.9 ps) and its
+registers' clock arrivals within 234.8 to 289.7 ps at SS (against 267.1 to 353.8 ps). A `make signoff` from a clean checkout of 3492d87 with an empty build was
 started at 11:30 UTC and pulled forward to 998e6b4 (the ECO stage's fallback at the top
 drops stored access points) at 12:00 UTC, before any routing stage had ended; it had
 not ended when this was written.
@@ -148,10 +149,11 @@ off until that build passes. Weaknesses that stay:
   checkout of its inputs stopped in the top's routing stage, and the one of 7e2d0e5,
   pulled forward to 0b3a282, failed the drain's sign-off run on port register skew
   (above). The one of 3492d87 had not ended when these records were written.
-- The clock trunks routed ahead (3492d87) have been read on the drain's first global
-  route only, in a copy of the stage; the stage has not yet ended on any level, and the
-  top's routing stage, whose pre-route script and shadow handling it now shares, has not
-  run since the change.
+- The clock trunks routed ahead (3492d87) have been read on one copy of the drain's
+  routing stage; the drain's port register skew with them has not been measured, and
+  the top's routing stage, whose pre-route script and shadow handling it now shares,
+  has not run since the change (its pre-route alone, run on an earlier top clock tree
+  database, routed the same three branches).
 - The drain's second ECO round stopped with DRT-1231 on the scan enable of
   `u_return.g_return[3].captured[34]` in both runs of the stage on this build's
   database (the stage repeats at 8 threads). Neither that register nor any cell
