@@ -17,18 +17,18 @@ tru_drain,wire_length_um,263541
 tru_rbuf,bench_cycles,4178
 tru_rbuf,bench_quad_rate,1
 tru_rbuf,bench_register_rate,1
-tru_rbuf,cell_area_um2,1204.44
+tru_rbuf,cell_area_um2,1202.33
 tru_rbuf,core_area_um2,6394.79
 tru_rbuf,die_area_um2,6762.79
 tru_rbuf,excepted_endpoints,0
 tru_rbuf,exceptions,1
-tru_rbuf,hold_slack_ns,0.006607
+tru_rbuf,hold_slack_ns,0.006434
 tru_rbuf,period_ns,0.909
-tru_rbuf,power_mw,65.204
-tru_rbuf,setup_slack_ns,0.036638
+tru_rbuf,power_mw,65.2034
+tru_rbuf,setup_slack_ns,0.017338
 tru_rbuf,synth_cells,8006
 tru_rbuf,timed_endpoints,6604
-tru_rbuf,wire_length_um,98986
+tru_rbuf,wire_length_um,98644.2
 tru_top,bench_cycles,4178
 tru_top,bench_quad_rate,1
 tru_top,bench_register_rate,1
