@@ -2,18 +2,18 @@ name,figure,value
 tru_drain,bench_cycles,4178
 tru_drain,bench_quad_rate,1
 tru_drain,bench_register_rate,1
-tru_drain,cell_area_um2,5471.1
+tru_drain,cell_area_um2,5427.33
 tru_drain,core_area_um2,8935.56
 tru_drain,die_area_um2,9400.25
 tru_drain,excepted_endpoints,0
 tru_drain,exceptions,1
-tru_drain,hold_slack_ns,0.005603
+tru_drain,hold_slack_ns,0.004545
 tru_drain,period_ns,0.909
-tru_drain,power_mw,22.225
-tru_drain,setup_slack_ns,0.007109
+tru_drain,power_mw,22.1498
+tru_drain,setup_slack_ns,0.000311
 tru_drain,synth_cells,29702
 tru_drain,timed_endpoints,32878
-tru_drain,wire_length_um,263541
+tru_drain,wire_length_um,257623
 tru_rbuf,bench_cycles,4178
 tru_rbuf,bench_quad_rate,1
 tru_rbuf,bench_register_rate,1

@@ -149,11 +149,13 @@ off until that build passes. Weaknesses that stay:
   checkout of its inputs stopped in the top's routing stage, and the one of 7e2d0e5,
   pulled forward to 0b3a282, failed the drain's sign-off run on port register skew
   (above). The one of 3492d87 had not ended when these records were written.
-- The clock trunks routed ahead (3492d87) have been read on one copy of the drain's
-  routing stage; the drain's port register skew with them has not been measured, and
-  the top's routing stage, whose pre-route script and shadow handling it now shares,
-  has not run since the change (its pre-route alone, run on an earlier top clock tree
-  database, routed the same three branches).
+- With the clock trunks routed ahead (3492d87), the build of 998e6b4 gave both
+  partitions SIGNOFF PASS once their figures were recorded anew with `--record` (the
+  return buffer's setup had moved from +36.6 ps to +17.3 ps, the drain's wire length by
+  2.2%): the drain's port register skew is 26.1 ps against 45.5 ps, but its setup is
+  +0.3 ps at SS, no margin (`runs/release_1.1.rst`, end of "The drain's sign-off run in
+  the build of 0b3a282"). The top's routing stage with the shared pre-route and shadow
+  handling ran in that build after these records were written.
 - The drain's second ECO round stopped with DRT-1231 on the scan enable of
   `u_return.g_return[3].captured[34]` in both runs of the stage on this build's
   database (the stage repeats at 8 threads). Neither that register nor any cell
