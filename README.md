@@ -155,7 +155,9 @@ off until that build passes. Weaknesses that stay:
   2.2%): the drain's port register skew is 26.1 ps against 45.5 ps, but its setup is
   +0.3 ps at SS, no margin (`runs/release_1.1.rst`, end of "The drain's sign-off run in
   the build of 0b3a282"). The top's routing stage with the shared pre-route and shadow
-  handling ran in that build after these records were written.
+  handling then ended with 0 markers, hold buffers 9.6% of the cell area (release 1.1:
+  8.1%, limit 10%), setup -12.6 ps at SS and hold -11.1 ps at FF for its ECO stage,
+  which was running when these records were written.
 - The drain's second ECO round stopped with DRT-1231 on the scan enable of
   `u_return.g_return[3].captured[34]` in both runs of the stage on this build's
   database (the stage repeats at 8 threads). Neither that register nor any cell
