@@ -33,6 +33,14 @@ all: place
 # Arguments: level, stage, checkpoint file, input files, command.
 # The stage depends on a checksum file of its inputs, which is rewritten only when a
 # checksum differs, so a stage reruns when the content of an input changes, not its date.
+#
+# While the stage runs, its checksum file carries one more line, taken out only once
+# the stage has ended well. A stage can write its checkpoint before it ends (the ECO
+# stage writes one after each round and may start another); if the run is killed
+# then, the line stays, the next checksum differs and the stage runs again instead
+# of passing an unfinished checkpoint on.
+STAGE_RUNNING = \# stage running, not finished
+
 define stage
 $(BUILD)/$(1)/$(2).hash: $(4) FORCE
 	@mkdir -p $$(@D)/logs
@@ -41,8 +49,11 @@ $(BUILD)/$(1)/$(2).hash: $(4) FORCE
 
 $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).hash
 	@echo "$(1): $(2) started"
+	@echo "$(STAGE_RUNNING)" >> $$<
 	@LEVEL=$(1) THREADS=$$(THREADS_$(1)) $(5) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 	@test -s $$@ || { echo "$(1): $(2) wrote no $(3)"; exit 1; }
+	@grep -v -x -F "$(STAGE_RUNNING)" $$< > $$<.done; mv -f $$<.done $$<
+	@touch $$@
 	@echo "$(1): $(2) done"
 
 .PHONY: $(1).$(2)

@@ -41,6 +41,9 @@ signoff_step top_function run signoff/tru_top.toml --only lock,design,bench,cove
 signoff_step rbuf_function run signoff/tru_rbuf.toml --only lock,design,bench,coverage,mutants --out "$out/rbuf_function"
 signoff_step drain_function run signoff/tru_drain.toml --only lock,design,bench,coverage,mutants --out "$out/drain_function"
 
+# the stage template reruns a stage that was killed before it ended
+step stage_restart bash scripts/stage_restart_test.sh
+
 # synthesis of every level, placement of the return-buffer partition
 step synthesis make synth THREADS="$THREADS"
 step rbuf_place make tru_rbuf.place THREADS="$THREADS"

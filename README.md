@@ -230,7 +230,7 @@ off until that build passes. Weaknesses that stay:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs the function checks with `signoff`, synthesis of every level, placement of `tru_rbuf` with its floorplan check, and the early sign-off of every level |
+| `bash .ci/run` | the test command: `make ci`, which runs the function checks with `signoff`, the test of the stage template (a stage killed before it ended runs again), synthesis of every level, placement of `tru_rbuf` with its floorplan check, and the early sign-off of every level |
 | `make synth`, `make place`, `make LEVEL.STAGE` | the flow, stage by stage (`synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `route`, `finish`); a stage reruns when the content of its inputs changes; the partitions' final stage starts from their ECO stage (`FINISH_SOURCE=route` or `FINISH_SOURCE_tru_drain=route` starts it from routing) |
 | `make tru_top.bumps` | writes the top's modelled bumps into `signoff/tru_top.toml` from its power grid |
 | `make LEVEL.picture_final` | the routed layout picture |
