@@ -98,6 +98,7 @@ proc save_eco {violations} {
   }
   report_stage_timing "eco" $level_dir/reports/eco.rpt
   lassign [corner_slacks fast] fast_setup_wns fast_setup_tns hold_wns
+  set slow_hold_wns [lindex [corner_slacks slow] 2]
   report_check_types -max_slew -violators > $level_dir/reports/eco_slew.rpt
   set handle [open $level_dir/reports/eco_slew.rpt]
   set slew_misses [regexp -all {VIOLATED} [read $handle]]
@@ -105,9 +106,10 @@ proc save_eco {violations} {
   set_case_analysis 0 [get_ports scan_en]
   lassign [corner_slacks slow] setup_wns setup_tns
   puts [format "eco: slow setup wns %.1f ps tns %.1f ps with scan_en at 0" $setup_wns $setup_tns]
-  puts [format "eco: round %d done in %d s, %d violations, fast hold wns %.1f ps, %d slew misses" \
-    $::eco_round [expr {[clock seconds] - $stage_start}] $violations $hold_wns $slew_misses]
-  if {($hold_wns < $::eco_hold_floor || $setup_wns < 0 || $slew_misses > 0) && $::eco_round < $::eco_rounds} {
+  puts [format "eco: round %d done in %d s, %d violations, fast hold wns %.1f ps, slow hold wns %.1f ps, %d slew misses" \
+    $::eco_round [expr {[clock seconds] - $stage_start}] $violations $hold_wns $slow_hold_wns $slew_misses]
+  if {($hold_wns < $::eco_hold_floor || $slow_hold_wns < $::eco_slow_hold_floor || $setup_wns < 0 || $slew_misses > 0) \
+      && $::eco_round < $::eco_rounds} {
     global build threads
     file copy -force $level_dir/reports/eco.rpt $level_dir/reports/eco_round$::eco_round.rpt
     exec env -u ECO_PHASE LEVEL=$level BUILD=$build THREADS=$threads ECO_ROUND=[expr {$::eco_round + 1}] \
@@ -165,6 +167,12 @@ set rerouted [expr {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "rero
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds 3
 set eco_hold_floor [expr {$level eq "tru_top" ? 6.0 : 4.0}]
+# At SS a round is repeated, and a hold endpoint mended, below 2 ps. The
+# top's tightest hold paths at SS are scan links between its own registers,
+# which flat timing reads as the top's own run does; the partitions came out
+# of their rounds in the build of def8fd6 at +27.3 ps (return buffer) and
+# +21.3 ps (drain) at SS.
+set eco_slow_hold_floor 2.0
 if {$rerouted} {
   open_level $level_dir/eco_placed.odb
   read_sdc $sdc_file
@@ -353,15 +361,27 @@ if {$level ne "tru_top"} {
 # slack, until the pin reaches its target below. A delay up the tree serves
 # every macro behind it. The endpoints are read from a report, because
 # find_timing_paths crashed here.
-proc hold_endpoints {slack_limit report_file} {
-  report_checks -path_delay min -scenes fast -group_path_count 1000 \
-    -endpoint_path_count 1 -format end -slack_max $slack_limit > $report_file
-  set handle [open $report_file]
+#
+# Each corner has its own target (a dict of scene and slack). The slow
+# corner is read too: the top, whose hold rests on these cells alone, once
+# came out of its ECO stage with +8.0 ps at FF and -0.35 ps at SS on a scan
+# input (return_first_data[335]/SI), which failed its sign-off run; at SS
+# the skew between its leaf trees outweighs the slower clock-to-output.
+proc hold_endpoints {targets report_file} {
   set pins {}
+  set names [dict create]
+  set handle [open $report_file w]
+  close $handle
+  dict for {scene slack_limit} $targets {
+    report_checks -path_delay min -scenes $scene -group_path_count 1000 \
+      -endpoint_path_count 1 -format end -slack_max $slack_limit >> $report_file
+  }
+  set handle [open $report_file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+/\S+)\s} $line -> name]} {
+    if {[regexp {^(\S+/\S+)\s} $line -> name] && ![dict exists $names $name]} {
       set pin [get_pins -quiet $name]
       if {$pin ne "" && [get_property $pin direction] eq "input"} {
+        dict set names $name 1
         lappend pins $pin
       }
     }
@@ -425,9 +445,10 @@ set dbu [$block getDbUnitsPerMicron]
 set patch_index 0
 set patch_setup_floor [expr {$level eq "tru_top" ? 30.0 : 70.0}]
 set patch_hold_target [expr {$level eq "tru_top" ? $hold_margin : $hold_margin / 2.0}]
+set patch_targets [dict create fast $patch_hold_target slow $::eco_slow_hold_floor]
 for {set round 1} {$round <= 8} {incr round} {
   set points [dict create]
-  foreach pin [hold_endpoints $patch_hold_target $level_dir/reports/eco_hold_endpoints.rpt] {
+  foreach pin [hold_endpoints $patch_targets $level_dir/reports/eco_hold_endpoints.rpt] {
     set point [hold_patch_point $pin $patch_setup_floor]
     if {$point eq ""} {
       puts [format "eco: %s left at hold slack %.1f ps, setup slack %.1f ps" \
