@@ -332,6 +332,173 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 detailed_placement
 
+# Split the leaves that the tree builder spread too wide
+#
+# The cluster limits above do not bind every leaf. In a build from an empty
+# checkout, whose placement differed from release 1.1's by a few mirrored
+# cells, the builder gave clknet_leaf_41_u_quad_input.data_clk 12 quad input
+# registers spread over 141 um of the line in the channel: 62.6 ps of slew
+# at the typical corner on four clock pins, against 60 ps. Release 1.1's
+# widest leaf spanned 71.5 um, and its clock pins saw at most 31.4 ps there.
+# Each leaf whose register clock pins span more than leaf_span um along
+# either side is cut at the widest gap along its longer side, again until
+# each part spans at most leaf_span; every part but the first gets a copy of
+# the leaf buffer, at the part's centre, on the same input net, so that
+# every register keeps the same number of levels. The nets into the clock
+# gates are left to the step below, which stands their buffers among them.
+set leaf_span 80.0
+
+# Return the leaf nets: clock nets driven by a tree buffer whose loads are
+# all register clock pins
+proc leaf_nets_of_tree {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $inst $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Return the larger side in um of the box around some pins
+proc pins_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [location_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Cut some pins into parts of at most a span, each at the widest gap
+proc cut_pins {iterms span} {
+  if {[llength $iterms] < 2 || [pins_span $iterms] <= $span} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list $iterm {*}[location_of $iterm]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set low [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $cut end] {lindex $point 0}]
+  return [concat [cut_pins $low $span] [cut_pins $high $span]]
+}
+
+proc split_wide_leaves {span} {
+  set split 0
+  set added 0
+  foreach leaf [leaf_nets_of_tree] {
+    lassign $leaf inst sinks
+    if {[pins_span $sinks] <= $span} {
+      continue
+    }
+    set before [pins_span $sinks]
+    set parts [cut_pins $sinks $span]
+    set input_net [[$inst findITerm A] getNet]
+    set master_name [[$inst getMaster] getName]
+    move_clock_buffer $inst [centre_of [lindex $parts 0]]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set copy [add_clock_buffer [$inst getName]_part$index $master_name [centre_of $part] $input_net]
+      foreach iterm $part {
+        $iterm connect [output_net $copy]
+      }
+      incr added
+    }
+    incr split
+    puts [format "htree: %s spanned %.1f um on %d clock pins, cut into %d parts of %s" \
+      [[output_net $inst] getName] $before [llength $sinks] [llength $parts] \
+      [join [lmap part $parts {format "%d pins over %.1f um" [llength $part] [pins_span $part]}] ", "]]
+  }
+  puts "htree: $split leaves wider than $span um split, $added leaf buffers added"
+}
+
+# Fail the stage on a leaf wider than the span
+proc check_leaf_span {span} {
+  set widest 0.0
+  set widest_net ""
+  foreach leaf [leaf_nets_of_tree] {
+    lassign $leaf inst sinks
+    if {[llength $sinks] > 1 && [pins_span $sinks] > $widest} {
+      set widest [pins_span $sinks]
+      set widest_net [[output_net $inst] getName]
+    }
+  }
+  puts [format "htree: widest leaf %s, %.1f um" $widest_net $widest]
+  if {$widest > $span} {
+    utl::error FLW 251 [format "Leaf %s spans %.1f um, more than %.1f um." $widest_net $widest $span]
+  }
+}
+
+split_wide_leaves $leaf_span
+detailed_placement
+check_leaf_span $leaf_span
+
+# Stand each clock gate beside the root of its tree
+#
+# The tree builder places a gated tree's root buffer by its registers, not
+# by the gate that drives it. In release 1.1 the gate of the return buffer
+# 1 group happened to stand 3 um from its root; in a build from an empty
+# checkout it stood 52 um away, and its ICGx1 took 98 ps to drive that wire
+# instead of 38 ps. Its 256 registers came 78 ps later than in release 1.1
+# (472.8 ps against 394.7 ps nominal, before pads), every other group was
+# padded to them, and flat timing then read the top's registers 113 ps
+# after a return buffer's macros (skew limit 100 ps) and hold at SS -14.1 ps
+# on the quad inputs. Each gate that drives a single tree buffer is moved
+# beside it, so that the gate's own wire is short; its enable net takes the
+# length instead, and the routing stage repairs setup on it.
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set before [location_of [$gate findITerm CLK]]
+  move_clock_buffer $gate [location_of [$root findITerm A]]
+  puts [format "htree: %s moved from (%.1f, %.1f) beside its tree's root %s at (%.1f, %.1f)" \
+    [$gate getName] {*}$before [$root getName] {*}[location_of [$root findITerm A]]]
+}
+detailed_placement
+
 # Stand the gate tap's tree buffers among the pins that they drive
 #
 # The tree builder places the buffers of a small tree at the points of its
