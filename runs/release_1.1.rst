@@ -577,3 +577,95 @@ record not applicable, and ``runs/signoff.csv`` carries these figures for ``tru_
 from this run on. Setup at +0.3 ps leaves the drain no margin in its own run, where its
 ECO stage read +9.2 ps with scan_en at 0.
 
+
+The top in the build of 998e6b4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The session that ran the build ended while the top's ECO stage was in its second round.
+That round had written ``eco.odb`` after round 1 (fast hold -11.2 ps on
+``steer_slot[0]/SI``) before it started round 2, and ``make`` would have taken that
+database as the stage's result. 634e624 marks a stage as running in its checksum file
+until it ends well, so a stage killed after writing its checkpoint runs again
+(``scripts/stage_restart_test.sh``, in ``make ci``: a dummy stage killed with SIGKILL
+runs again; on the template without the mark the same test sees the unfinished
+checkpoint pass). Here the stale database was moved aside by hand and ``make signoff``
+resumed at def8fd6 (records only since 998e6b4).
+
+Both partitions then gave SIGNOFF PASS against the renewed records (29 passed each).
+The top's ECO stage ended after two rounds with 0 markers, setup +13.8 ps, fast hold
++8.0 ps and slow hold -0.4 ps, hold buffers 9.7% of its cell area. Its sign-off run:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed
+         fail hold/func/SS: -0.000353 ns (at least 0), steer_data[122]$_DFF_P_/QN to return_first_data[335]$_DFF_P_/SI; 1 of 9598 endpoints miss
+         fail hold/shift/SS: (the same)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 62.584 ps (at most 60), quad_data[511]$_DFF_P_/CLK; 4 of 3937 pins over
+         fail slew/shift/TT: (the same)
+   SIGNOFF FAIL tru_top (not signed off): 28 passed; failed: slack, clocks
+
+(setup +11.3 ps, cell area 2,623.3 um2, power 94.9 mW; drc, ir, lvs, mutants and every
+other group passed.) ``make checks`` on the same build failed flat timing at SS in both
+modes (hold -14.06 ps, TNS -77.8 ps, from the ``qr_data[80]`` input to
+``quad_data[80]/D``; a return buffer's outputs into ``return_first_data[499]``
+-3.8 ps) and the flat clock report (register skew 112.9 ps at SS, from 375.5 ps at
+``u_rbuf2/u_mem2.u_macro/wclk`` to 488.4 ps at ``return_first_data[495]/CLK``, limit
+100 ps); flat timing at FF, the clock reports of each level, the design metrics (hold
+buffers included), reset and scan checks passed.
+
+Three causes, each fixed in the flow:
+
+- SS hold on a scan link. The top's hold rests on the ECO stage's delay cells, whose
+  endpoints were read at FF alone; at SS the skew between two leaf trees
+  (capture 56 ps after launch) outweighs the slower clock-to-output. 6941b36 reads
+  the slow corner too, with a target of 2 ps, and repeats a round while slow hold is
+  below it. The partitions left their rounds at +27.3 ps and +21.3 ps at SS, so their
+  ECO stages wrote the same databases again (checked byte for byte).
+- Clock slew at TT. The leaf ``clknet_leaf_41_u_quad_input.data_clk`` drove 12 quad
+  input registers spread over 141.3 um of the channel, despite the clustering limits
+  (12 sinks, 20 um); release 1.1's widest leaf spanned 71.5 um. This build's placement
+  differs from release 1.1's by a few mirrored cells, and the tree builder clustered
+  otherwise. 4ca9871 cuts every leaf wider than 80 um at its widest gap and gives each
+  part a copy of the leaf buffer; a wider leaf left fails the stage (FLW-0251, seen to
+  fail on this build's clock tree database and to pass on release 1.1's).
+- Skew and SS hold in flat timing. The tree builder rooted the tree of the
+  ``u_return1_first`` clock gate 52 um from the gate, whose ICGx1 took 98 ps to drive
+  that wire (38 ps in release 1.1, where gate and root stood 3 um apart). Its 256
+  registers came to 472.8 ps nominal before pads, against 394.7 ps in release 1.1,
+  every other group of the top was padded to them, and the routing stage's balance
+  could bring the groups down only to 457.5 ps against the partitions' registers at
+  414.2 ps (release 1.1: 419.2 ps against 414.8 ps). The top's own run, whose port
+  budgets count from the top's mean arrival, passed; flat timing, which counts the
+  input budgets from the mean of all registers, read the quad input registers 94 ps
+  after that mean. 4ca9871 moves each clock gate that drives one tree buffer beside
+  that buffer.
+
+On this build's placement, the clock tree stage with both changes (run alone, 8
+threads) split two leaves (82.7 um and 141.3 um) with three added buffers, left the
+widest leaf at 58.0 um, moved the ``u_return1_first`` gate 52 um and the other 13 gates
+under 3 um each, and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage of the top
+     - latest top group before pads (nominal, SS)
+     - ``u_return1_first`` registers before pads
+     - slow setup after repair
+   * - release 1.1
+     - 434.4 ps
+     - 394.7 ps
+     - 
+   * - build of 998e6b4
+     - 472.8 ps
+     - 472.8 ps
+     - -24.1 ps
+   * - with 4ca9871
+     - 428.3 ps
+     - 
+     - +11.4 ps
+
+The build was copied with its stage checksums to a fresh clone of 4ca9871, where
+``make signoff`` reran the three ECO stages (the partitions' came out byte for byte as
+before) and the top from its clock tree stage on.

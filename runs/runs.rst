@@ -553,3 +553,23 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Release 1.1, "The drain's sign-off run in the build of 0b3a282"
+   * - ``tru_top``
+     - def8fd6
+     - the build from a clean checkout of 3492d87, pulled forward: ECO stage 2 rounds (fast hold +8.0 ps, slow hold -0.4 ps, hold buffers 9.7%), then sign-off FAIL on ``slack`` (hold at SS on ``return_first_data[335]/SI``) and ``clocks`` (62.6 ps of slew at TT on four pins of a leaf spread over 141 um); flat timing at SS: hold -14.1 ps, skew 112.9 ps, the ``u_return1_first`` gate 52 um from its tree's root
+     - +11.3 ps
+     - 0 ps
+     - -0.4 ps (SS)
+     - 
+     - 0
+     - 2,623.3 um2
+     - Release 1.1, "The top in the build of 998e6b4"
+   * - ``tru_top``
+     - 4ca9871
+     - trial of the clock tree stage with wide leaves split and each clock gate beside its tree's root, on that build's placement: widest leaf 58.0 um, latest top group 428.3 ps nominal before pads (was 472.8 ps)
+     - +11.4 ps (flow, placement)
+     - 0 ps
+     - -110.7 ps (flow, before hold repair)
+     - 
+     - 
+     - 
+     - Release 1.1, "The top in the build of 998e6b4"
