@@ -34,30 +34,25 @@ all: place
 # The stage depends on a checksum file of its inputs, which is rewritten only when a
 # checksum differs, so a stage reruns when the content of an input changes, not its date.
 #
-# While the stage runs, its checksum file carries one more line, taken out only once
-# the stage has ended well. A stage can write its checkpoint before it ends (the ECO
-# stage writes one after each round and may start another); if the run is killed
-# then, the line stays, the next checksum differs and the stage runs again instead
-# of passing an unfinished checkpoint on.
-STAGE_RUNNING = \# stage running, not finished
-
+# While the stage runs, a file STAGE.hash.running stands beside its checksum file, and
+# it is removed only once the stage has ended well. A stage can write its checkpoint
+# before it ends (the ECO stage writes one after each round and may start another); if
+# the run is killed then, the file stays, the checksum file is rewritten on the next
+# make and the stage runs again instead of passing an unfinished checkpoint on. No
+# output's date is changed, since later stages compare some of them.
 define stage
 $(BUILD)/$(1)/$(2).hash: $(4) FORCE
 	@mkdir -p $$(@D)/logs
 	@md5sum $(4) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@if test ! -e $$@.running && cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
 $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).hash
 	@echo "$(1): $(2) started"
-	@echo "$(STAGE_RUNNING)" >> $$<
+	@touch $$<.running
 	@LEVEL=$(1) THREADS=$$(THREADS_$(1)) $(5) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 	@test -s $$@ || { echo "$(1): $(2) wrote no $(3)"; exit 1; }
-	@grep -v -x -F "$(STAGE_RUNNING)" $$< > $$<.done; mv -f $$<.done $$<
-	@touch $$@
+	@rm -f $$<.running
 	@echo "$(1): $(2) done"
-
-.PHONY: $(1).$(2)
-$(1).$(2): $(BUILD)/$(1)/$(3)
 endef
 
 # Synthesis
