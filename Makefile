@@ -53,6 +53,9 @@ $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).hash
 	@test -s $$@ || { echo "$(1): $(2) wrote no $(3)"; exit 1; }
 	@rm -f $$<.running
 	@echo "$(1): $(2) done"
+
+.PHONY: $(1).$(2)
+$(1).$(2): $(BUILD)/$(1)/$(3)
 endef
 
 # Synthesis
