@@ -628,7 +628,14 @@ buffers of the gate tap's small tree are then moved to the centre of the pins th
 each drives, from the gates up: the builder places them at the points of its own
 geometric split, and on one build it put the buffer for eight gates 30 um north of
 the channel in which they lie, where its net took 100 ps of wire delay and the gated
-registers came 40 to 90 ps after the partitions' with global routes. Each
+registers came 40 to 90 ps after the partitions' with global routes. Two more
+rules hold the leaf trees together. A leaf whose register clock pins span more than
+80 um is cut at its widest gap, each part behind a copy of the leaf buffer (one leaf
+of 12 quad input registers spanned 141 um and brought 62.6 ps of slew at TT, against
+the 60 ps limit; a leaf still wider stops the stage). Each clock gate that drives one
+tree buffer stands beside that buffer, the root of its tree: the builder places a
+root by its registers, and one gate's ICGx1, 52 um from its root, took 98 ps instead
+of 38 ps, and its 256 registers came 78 ps later than on the build before. Each
 group, the free registers and those behind each clock gate, is brought to the
 partitions' register arrival (the tap arrival plus the partition's own insertion) by
 pad buffers in front of its clock gate or leaf tap, once with placement estimates
