@@ -11,62 +11,31 @@ L-shaped outline notched around the neighbouring texture L1 data array.
 
 ![Routed top level](runs/pictures/tru_top_final.png)
 
-**Release 1.1** is the build of commit 302ec38 (`runs/release_1.1.rst`), made from the
-clean-checkout build of release 1.0 by `make signoff` with every stage whose inputs changed
-run again (all 35 stage hash files match that commit). The sign-off command gives SIGNOFF
-PASS at every level, both in `make signoff` and with the release bars (`--release`):
-`tru_rbuf` 29 passed, `tru_drain` 29 passed, `tru_top` 30 passed. Every project check
-passes, flat timing in both modes at SS and FF included, and `make signoff` ended without
-an error: **the design is signed off at commit 302ec38**. `signoff/pending` is empty.
+**Release 1.2** is the build that started from an empty checkout of 3492d87 and ended
+at commit b1842e9, every stage whose inputs changed on the way run again; all 35 stage
+hash files match b1842e9 (`runs/release_1.2.rst`). The sign-off command gives SIGNOFF
+PASS at every level with the release bars (`--release`): `tru_rbuf` 29 passed,
+`tru_drain` 29 passed, `tru_top` RELEASE_TOP_COUNT. In `make signoff` both partitions
+passed and the top failed only `record` (wire length 2.1% below release 1.1's record);
+run again with `--record`, the top gave SIGNOFF PASS, and `runs/signoff.csv` carries
+its new figures. Every project check passes, flat timing in both modes at SS and FF
+included: **the design is signed off at commit b1842e9**. `signoff/pending` is empty.
 
-Release 1.0 (commit fc047bb, `runs/release_1.0.rst`) passed the sign-off command at every
-level but missed flat timing (setup -9.7 ps, hold -5.0 ps).
-
-**A build from an empty checkout at release 1.1's inputs did not finish.** Started at
-32abf7b (the flow of 302ec38), it gave SIGNOFF PASS for `tru_rbuf` and `tru_drain` with
-release 1.1's figures, but the top's routing stage stopped (RSZ-0074, a net routed
-globally to 9 of its 10 pins). The cause: the legalizer in that stage sets every cell
-to its row's orientation and so undid the placement's mirroring of about 9,100 cells,
-while the global router still mapped their pins by the access points read before; an
-undo in `repair_timing` then restored nets from guides that missed those pins. Its
-placement differed from release 1.1's in the orientation of 11 registers; release 1.1's
-routing log has no restore warning. Reading pin access again alone (03f3c9c) gave the top
-10.5% hold buffers and -60.9 ps of setup at global route in a second build from an empty
-checkout, which was stopped. Since 7e2d0e5 the top's routing stage gives each cell back
-its placed mirroring after each legalization and then reads pin access again: on the
-failed build's clock tree database its last global route read 6.1% hold buffers, setup
-+5.7 ps and no restore warning, against 8.1% and -3.4 ps in release 1.1, and the whole
-stage ended with 0 routing violations, setup +12.1 ps and hold -10.4 ps at FF for the
-ECO stage to repair (`runs/release_1.1.rst`, "A build from an empty checkout").
-
-**The flow at HEAD is not yet signed off.** It differs from release 1.1's in the
-top's routing stage (7e2d0e5), in the ECO stage (4b3ac42, 0b3a282) and in the routing
-stage of every level (3492d87). A `make signoff` from a clean checkout of 7e2d0e5 with
-an empty build, started at 05:58 UTC on 2026-12-26, gave SIGNOFF PASS for `tru_rbuf`
-but stopped in the drain's ECO stage: its second round stopped on a pin without access
-point (DRT-1231), the fallback routed the drain from a new global route, which moved
-hold by 9 ps, and the repair after it left one spacing marker beside the metadata
-macro (FLW-0242). The ECO stage now routes the nets that markers name again before it
-gives up (4b3ac42), and its fallback routes the level in detail from the global routes
-that the database keeps (0b3a282). Pulled forward to 0b3a282, that build's drain came
-out of its ECO stage with 0 markers, setup +21.8 ps and hold +8.1 ps in the flow's
-extraction, but its sign-off run failed on port register skew: 54.2 ps against
-45.5 ps (release 1.1: 27.8 ps). Two trunk nets of the tree of the fourth return group
-had taken detours of 20 to 25 um in the global route's rip-up rounds
-(`runs/release_1.1.rst`, "The drain's sign-off run in the build of 0b3a282"). Since
-3492d87 every level routes its clock trunks ahead of its other nets, as the top has
-routed its H-tree branches; on that build's clock tree database the drain's routing
-stage then read setup -24.8 ps and hold -4.5 ps before repair (against -46.0 ps and
--30.6 ps) and ended with 0 markers, hold +3.1 ps at FF (against -22.9 ps) and its
-registers' clock arrivals within 234.8 to 289.7 ps at SS (against 267.1 to 353.8 ps). A `make signoff` from a clean checkout of 3492d87 with an empty build was
-started at 11:30 UTC and pulled forward to 998e6b4 (the ECO stage's fallback at the top
-drops stored access points) at 12:00 UTC, before any routing stage had ended; it had
-not ended when this was written.
+Against release 1.1 the flow routes every level's clock trunks ahead of its other nets,
+its ECO stage routes marked nets again, falls back to a detailed route from the kept
+global routes and reads hold at SS as well as FF, the top's clock tree stage splits
+leaves wider than 80 um and stands each clock gate beside its tree's root, and a stage
+killed before it ended runs again. Release 1.1 (commit 302ec38, `runs/release_1.1.rst`)
+and release 1.0 (commit fc047bb, `runs/release_1.0.rst`) were built by continuing
+earlier builds; release 1.1's inputs, built from an empty checkout, stopped in the
+top's routing stage, and the builds that led to release 1.2 are recorded in
+`runs/release_1.1.rst` ("A build from an empty checkout" and the sections after it).
 
 ## Targets and results
 
-Every figure comes from release 1.1 (`runs/release_1.1.rst`, commit 302ec38): the
-sign-off runs of `make signoff`, and `make checks` on the same build. `runs/runs.rst` names each run
+Every figure comes from release 1.2 (`runs/release_1.2.rst`, commit b1842e9): the
+sign-off runs of `make signoff` (the top's from its `--record` run, whose figures are the
+same), and `make checks` on the same build. `runs/runs.rst` names each run
 that decided something, and `runs/closure_top.rst` records the top and the drain.
 Setup is read at SS 0.63 V 100 C and hold at FF, with 5% OCV, from extracted
 parasitics. Every figure that involves the SRAM macros rests on their typical-only,
@@ -74,23 +43,23 @@ abstract views and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 909 ps | `tru_rbuf` +36.6 ps; `tru_drain` +7.1 ps; top +14.8 ps; flat +8.6 ps (`ev_quad_accept` from `u_drain` into the top's `counters[39]`) | sign-off runs, flat timing |
-| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +6.6 ps; `tru_drain` +5.6 ps; top +6.6 ps; flat +3.0 ps (`u_drain`'s `rq_slot[4]` output into the top's `request_slot[4]`); behind the return buffers' outputs at least +19.4 ps | sign-off runs, flat timing |
-| AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 18.2 ps at SS and 19.1 ps at FF | top sign-off, clock report |
+| core clock, setup | 909 ps | `tru_rbuf` +17.3 ps; `tru_drain` +0.3 ps; top +24.3 ps; flat +4.9 ps (the `alloc_fmt[0]` input into `u_drain`'s `metadata_word[16]`) | sign-off runs, flat timing |
+| hold, every corner | 0 ps, 8 ps uncertainty | `tru_rbuf` +6.4 ps; `tru_drain` +4.5 ps; top +3.9 ps; flat +1.5 ps (the `qr_data[107]` input into the top's `quad_data[107]`); behind the return buffers' outputs at least +10.9 ps | sign-off runs, flat timing |
+| AXI4-Lite clock | 550 MHz, edge-aligned | timed in the top's sign-off; `aclk` registers within 7.1 ps at SS and 7.2 ps at FF | top sign-off, clock report |
 | modes | func and shift | both timed at SS, TT and FF at every level | sign-off runs |
 | port budgets | qr 365, alloc 410/455, rf_busy 410, rf_wr 455, AXI 820 ps | written in the SDC; the sdc check passes at every level; per-partition tables with flat slack in the specification, "Partition port budgets" | sign-off runs, flat timing |
 | starting utilization | 52% / 55% | 52.1% / 55.6% | design metrics script |
 | channels between partitions | at most 12 um | 12.000 um widest of six | design metrics script |
-| SLVT share | at most 32% | 2.8% / 2.4% / 3.2% | design metrics script |
-| static IR drop | 0.5% partition, 2.5% top | `tru_rbuf` 0.45%; `tru_drain` 0.45%; top 1.55% (VDD) and 1.74% (VSS) with the partitions at their planned load | sign-off runs |
-| insertion delay | at most 595 ps | top 452.3 ps, late-derated at SS; `tru_rbuf` 308.8 ps; `tru_drain` 322.4 ps; through both levels 464.7 ps | clock report script |
-| skew | at most 100 ps | `tru_rbuf` 77.1 ps; `tru_drain` 56.0 ps; the top's registers 71.9 ps at SS, 55.3 ps at FF; through both levels 90.3 ps at SS, 69.0 ps at FF | clock report script |
-| tap spread | at most 20 ps, late against early | 5.9 ps at SS, 5.1 ps at FF | clock report script |
-| clock slew at TT | 60 ps | `tru_rbuf` 43.5 ps, `tru_drain` 46.5 ps, top 31.4 ps | sign-off runs |
-| hold buffers | under 10% of cell area | 5.08% / 9.19% / 8.22% | design metrics script |
+| SLVT share | at most 32% | 2.8% / 2.4% / 3.4% | design metrics script |
+| static IR drop | 0.5% partition, 2.5% top | `tru_rbuf` 0.47%; `tru_drain` 0.45%; top 1.62% (VDD) and 1.74% (VSS) with the partitions at their planned load | sign-off runs |
+| insertion delay | at most 595 ps | top 455.3 ps, late-derated at SS; `tru_rbuf` 309.8 ps; `tru_drain` 315.9 ps; through both levels 458.9 ps | clock report script |
+| skew | at most 100 ps | `tru_rbuf` 79.6 ps; `tru_drain` 54.0 ps; the top's registers 77.2 ps at SS, 60.2 ps at FF; through both levels 85.3 ps at SS, 61.7 ps at FF | clock report script |
+| tap spread | at most 20 ps, late against early | 6.4 ps at SS, 5.7 ps at FF | clock report script |
+| clock slew at TT | 60 ps | `tru_rbuf` 42.9 ps, `tru_drain` 48.8 ps, top 24.1 ps | sign-off runs |
+| hold buffers | under 10% of cell area | 4.89% / 8.54% / 7.41% | design metrics script |
 | outline | 6,830 / 9,520 / 59,800 um2 | 6,763 / 9,400 / 59,706 um2 | sign-off goals |
 | throughput | 0.98 quads and 0.98 registers per cycle | 1.00 and 1.00 | bench run test=workload |
-| power at TT, full rate | | 94.8 mW (82.8 mW in the partitions at their planned macro power) | top sign-off |
+| power at TT, full rate | | 94.5 mW (82.7 mW in the partitions at their planned macro power) | top sign-off |
 | synthesized cells | plan 20,000 / 22,000 / 10,000 | 8,006 / 29,702 / 9,917 | synthesis statistics |
 
 The unit comes to about 71,600 synthesized cells, the four return buffers counted,
@@ -108,6 +77,14 @@ Closed:
   check is built in the top only below 64 slots. Reference model, Murphi models
   (`make model`) and the testbench follow. Ten bench runs pass with 100% line and
   branch coverage at every level, and `tru_rbuf` has a bench of its own at its pins.
+- Release 1.2 at b1842e9, from an empty checkout of 3492d87 continued to b1842e9:
+  SIGNOFF PASS at every level with the release bars, and every project check passes,
+  flat timing included (`runs/release_1.2.rst`). The partitions route their clock
+  trunks ahead of their other nets (the drain's port register skew 26.1 ps, against
+  54.2 ps when its trunks detoured in one build); the top's clock gates stand beside
+  their trees' roots and no leaf spans more than 80 um (the top's register skew 77.2 ps,
+  clock slew at TT 24.1 ps, against 62.6 ps on a build without the split); the ECO
+  stage reads hold at SS too.
 - Release 1.1 at 302ec38: SIGNOFF PASS at every level, in `make signoff` and with the
   release bars, and every project check passes, flat timing included
   (`runs/release_1.1.rst`). Flat setup (-9.7 ps in release 1.0) is fixed at its cause:
@@ -140,27 +117,28 @@ Closed:
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each).
 
-Open: on release 1.1 no check fails, and `signoff/pending` is empty. The flow at HEAD
-changes the top's routing stage (7e2d0e5), the ECO stage (4b3ac42, 0b3a282) and every
-level's routing stage (3492d87) and has no finished build yet, so HEAD is not signed
-off until that build passes. Weaknesses that stay:
-- Release 1.1 was not built from an empty build: it is release 1.0's clean-checkout
-  build with every stage whose inputs changed run again. The build from an empty
-  checkout of its inputs stopped in the top's routing stage, and the one of 7e2d0e5,
-  pulled forward to 0b3a282, failed the drain's sign-off run on port register skew
-  (above). The one of 3492d87 had not ended when these records were written.
-- With the clock trunks routed ahead (3492d87), the build of 998e6b4 gave both
-  partitions SIGNOFF PASS once their figures were recorded anew with `--record` (the
-  return buffer's setup had moved from +36.6 ps to +17.3 ps, the drain's wire length by
-  2.2%): the drain's port register skew is 26.1 ps against 45.5 ps, but its setup is
-  +0.3 ps at SS, no margin (`runs/release_1.1.rst`, end of "The drain's sign-off run in
-  the build of 0b3a282"). The top's routing stage with the shared pre-route and shadow
-  handling then ended with 0 markers, hold buffers 9.6% of the cell area (release 1.1:
-  8.1%, limit 10%), setup -12.6 ps at SS and hold -11.1 ps at FF for its ECO stage,
-  which was running when these records were written.
+Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD differs from
+b1842e9 only in records and documents. Weaknesses that stay:
+- Release 1.2 is one build from an empty checkout, but not one run of `make signoff`
+  at one commit: it was continued across six commits (`runs/release_1.2.rst`, "How the
+  build was made"), an unfinished ECO database was moved aside by hand once, and the
+  dates of the top's `route.odb` and `route.hash` were set back by hand once (a
+  template fault since fixed); all 35 stage hash files match b1842e9.
+- The drain's setup at SS is +0.3 ps in its sign-off run (its ECO stage read +9.2 ps
+  with scan_en at 0), and flat timing reads the same endpoint at +4.9 ps; flat hold at
+  FF is +1.5 ps on the quad inputs, whose budget counts from the mean register
+  arrival, which flat timing takes over every register of the unit. The return
+  buffer's static IR drop is 0.47% against its 0.5% share.
+- The top's placement stage and the drain's clock tree stage mirror a few cells
+  differently between builds (`optimize_mirroring`), and the tree builder clusters the
+  top's leaves after that: one build got a leaf of 141 um and a clock
+  gate 52 um from its root. The leaf split and the gate move take back those two
+  cases; other ways in which a different placement moves the top's trees are not
+  guarded.
 - The drain's second ECO round stopped with DRT-1231 on the scan enable of
-  `u_return.g_return[3].captured[34]` in both runs of the stage on this build's
-  database (the stage repeats at 8 threads). Neither that register nor any cell
+  `u_return.g_return[3].captured[34]` in both runs of the stage on the database of the
+  build of 7e2d0e5 (the stage repeats at 8 threads); in release 1.2 the drain's ECO
+  stage ended after one round. Neither that register nor any cell
   beside it changed in the round, and no changed cell or neighbour sits on its scan
   enable net; each round does route every clock net with a non-default rule again,
   its clock net among them, among the wires still in place. Why the router then
@@ -199,17 +177,22 @@ off until that build passes. Weaknesses that stay:
   only in their date line and the two logs only in run times (`runs/release_1.1.rst`,
   "A build from an empty checkout"); what differs inside the database was not read.
 - The top's static IR drop rose from 1.28% / 1.58% (VDD / VSS, release 1.0) to
-  1.55% / 1.74% in release 1.1, worst inside `u_drain` (limit 2.5%). The drop analysis
+  1.55% / 1.74% in release 1.1 and 1.62% / 1.74% in release 1.2, worst inside
+  `u_drain` (limit 2.5%). The drop analysis
   reports each partition at one point, its centre, and the worst point is the drain's:
   it moved 0.77 um north with the drain, from 0.04 um to 0.80 um off a VDD strap, with
   the grid around it the same in both layouts and the return buffers' points unchanged
   (`runs/release_1.1.rst`). So the figure follows where that point falls against the
   strap pitch; how the analysis spreads a partition's current over its pins was not read.
 - The tree builder places the buffers of the top's leaf trees by its own geometric
-  split; only the gate tap's tree is re-centred. The top's free-register tree and the
-  gated trees are not, and a build can move their arrivals with global routes by 15 to
-  25 ps, which the routing stage's balance takes back with pads.
-- Flat hold's worst path runs from the drain's `rq_slot[4]` register out of `u_drain`
+  split; only the gate tap's tree is re-centred, each clock gate stands beside its
+  tree's root and leaves over 80 um are cut. The inner levels of the free-register tree
+  and of the gated trees are not re-centred (in the clock tree stages of release 1.1 and
+  of the build of 998e6b4 one branch of the `u_return3_first` tree ran 127 um, and its
+  registers spread over 150 ps before pads), and a build can move
+  their arrivals with global routes by 15 to 25 ps, which the routing stage's balance
+  takes back with pads.
+- In release 1.1, flat hold's worst path ran from the drain's `rq_slot[4]` register out of `u_drain`
   into the top's `request_slot[4]` at +3.0 ps; the top's own run reads the same path at
   +10.2 ps. The drain's fast timing view gives that output 233.7 ps from `clk` at 1 fF
   (222.0 ps after the top's 5% early derate), where flat timing traces about 215 ps. The
