@@ -573,3 +573,23 @@ named in the last column give the cause and the fix.
      - 
      - 
      - Release 1.1, "The top in the build of 998e6b4"
+   * - ``tru_top``
+     - b1842e9
+     - release 1.2, the build from an empty checkout of 3492d87 continued to b1842e9: clock tree stage split two leaves and moved the ``u_return1_first`` gate beside its root; routing 0 markers, hold buffers 7.2%; ECO 2 rounds, 0 markers; sign-off failed only ``record`` (wire length -2.1%), then SIGNOFF PASS with ``--record``; flat timing passes (setup +4.9 ps, hold +1.5 ps)
+     - +24.3 ps
+     - 0 ps
+     - +3.9 ps
+     - 
+     - 0
+     - 2,557.1 um2
+     - Release 1.2
+   * - ``tru_rbuf``, ``tru_drain``
+     - b1842e9
+     - release 1.2: the ECO stages with slow-corner hold endpoints wrote the same databases byte for byte; SIGNOFF PASS in ``make signoff`` and with ``--release`` (29 passed each)
+     - +17.3 / +0.3 ps
+     - 0 ps
+     - +6.4 / +4.5 ps
+     - 
+     - 0
+     - 1,202.3 / 5,427.3 um2
+     - Release 1.2
