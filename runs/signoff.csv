@@ -32,16 +32,16 @@ tru_rbuf,wire_length_um,98644.2
 tru_top,bench_cycles,4178
 tru_top,bench_quad_rate,1
 tru_top,bench_register_rate,1
-tru_top,cell_area_um2,2603.4
-tru_top,core_area_um2,58459.8
-tru_top,die_area_um2,59605.1
+tru_top,cell_area_um2,2557.1
+tru_top,core_area_um2,58659.7
+tru_top,die_area_um2,59705.6
 tru_top,excepted_endpoints,8
 tru_top,exceptions,5
-tru_top,hold_slack_ns,0.004085
+tru_top,hold_slack_ns,0.003943
 tru_top,max_delays_ns,12.727
 tru_top,period_ns,0.909
-tru_top,power_mw,94.6935
-tru_top,setup_slack_ns,0.025602
+tru_top,power_mw,94.4921
+tru_top,setup_slack_ns,0.024345
 tru_top,synth_cells,9917
 tru_top,timed_endpoints,21446
-tru_top,wire_length_um,320578
+tru_top,wire_length_um,313750
