@@ -15,11 +15,14 @@ L-shaped outline notched around the neighbouring texture L1 data array.
 at commit b1842e9, every stage whose inputs changed on the way run again; all 35 stage
 hash files match b1842e9 (`runs/release_1.2.rst`). The sign-off command gives SIGNOFF
 PASS at every level with the release bars (`--release`): `tru_rbuf` 29 passed,
-`tru_drain` 29 passed, `tru_top` RELEASE_TOP_COUNT. In `make signoff` both partitions
+`tru_drain` 29 passed, `tru_top` 30 passed. In the first `make signoff` both partitions
 passed and the top failed only `record` (wire length 2.1% below release 1.1's record);
 run again with `--record`, the top gave SIGNOFF PASS, and `runs/signoff.csv` carries
-its new figures. Every project check passes, flat timing in both modes at SS and FF
-included: **the design is signed off at commit b1842e9**. `signoff/pending` is empty.
+its new figures. `make signoff` run once more on the finished build at cb76d1a (every
+stage up to date) gave SIGNOFF PASS at every level with the record compared
+(29 / 29 / 30 passed). Every project check passes, flat timing in both modes at SS and
+FF included: **the design is signed off at commit b1842e9**. `signoff/pending` is
+empty.
 
 Against release 1.1 the flow routes every level's clock trunks ahead of its other nets,
 its ECO stage routes marked nets again, falls back to a detailed route from the kept
@@ -115,7 +118,8 @@ Closed:
   top's bench and five by the return buffer's own bench, and three change nothing at the
   ports under any input that the specification allows (`runs/mutant_survivors.rst`).
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
-  commits fc047bb, 3ae4ff3 and a995378 (9 passed each).
+  commits fc047bb, 3ae4ff3 and a995378 (9 passed each) and b2b1c05 (10 passed, the
+  stage template's test included).
 
 Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD differs from
 b1842e9 only in records and documents. Weaknesses that stay:
