@@ -112,7 +112,7 @@ What is not checked
 No step compares the Liberty views with flat timing of the layout, or the LEF
 abstracts with the GDS. The integration window has not been checked against a
 neighbouring unit. The SPEF files of the TT and FF corners carry the single extraction
-and not a corner-specific one. Release 1.1 (commit 302ec38) has passed the sign-off
+and not a corner-specific one. Release 1.2 (commit b1842e9) has passed the sign-off
 command at every level and every project check, flat timing included; views built
 from another commit are released only when the README says so.
 
@@ -185,9 +185,10 @@ Port timing
 The port budgets below count from the mean clock arrival at the block's own port
 registers, not from the clock pin. You must clock the registers that face these ports
 in the neighbouring units at that mean arrival, within +-30 ps at every corner. In the
-hand-off views of release 1.1 (the top of commit 302ec38, mode ``func``) the mean
-arrival of ``clk`` at the port registers was 379 ps after the ``clk`` pin at SS,
-286 ps at TT and 235 ps at FF, and that of ``aclk`` 448, 334 and 270 ps. The integration SDC carries the figures of
+hand-off views of release 1.2 (the top of commit b1842e9, mode ``func``) the mean
+arrival of ``clk`` at the port registers was 390.5 ps after the ``clk`` pin at SS,
+294.2 ps at TT and 241.4 ps at FF, and that of ``aclk`` 418.8, 311.7 and 251.7 ps
+(release 1.1: 379, 286 and 235 ps; 448, 334 and 270 ps). The integration SDC carries the figures of
 the final database it was written from.
 
 .. list-table::
