@@ -179,3 +179,11 @@ every check:
 Flat hold at FF has 1.5 ps of margin on the quad inputs, whose budget counts from the
 mean register arrival: flat timing takes that mean over every register of the unit,
 the top's own run over the top's.
+
+Views
+-----
+
+``make handoff`` on the same build, from a clean checkout of cb76d1a, wrote the
+hand-off views and listed 36 of them in ``build/handoff/MANIFEST.rst``
+(``doc/integration.rst``, "Hand-off views"); the mean clock arrivals at the top's port
+registers in its integration SDC equal those of the top's sign-off run.
