@@ -110,20 +110,28 @@ proc save_eco {violations} {
     $::eco_round [expr {[clock seconds] - $stage_start}] $violations $hold_wns $slow_hold_wns $slew_misses]
   if {($hold_wns < $::eco_hold_floor || $slow_hold_wns < $::eco_slow_hold_floor || $setup_wns < 0 || $slew_misses > 0) \
       && $::eco_round < $::eco_rounds} {
-    global build threads
     file copy -force $level_dir/reports/eco.rpt $level_dir/reports/eco_round$::eco_round.rpt
-    exec env -u ECO_PHASE LEVEL=$level BUILD=$build THREADS=$threads ECO_ROUND=[expr {$::eco_round + 1}] \
-      [lindex [auto_execok openroad] 0] -no_init -no_splash -exit -threads $threads [info script] \
-      >@ stdout 2>@ stderr
+    hand_on [list ECO_ROUND=[expr {$::eco_round + 1}]]
   }
   exit
+}
+
+# Hand on to the next session
+#
+# flow/eco_sessions.sh starts the next session with these settings once this
+# one has ended, so that no session stays resident while the next one runs.
+proc hand_on {settings} {
+  global level_dir
+  set handle [open $level_dir/eco.next w]
+  puts $handle [join $settings \n]
+  close $handle
 }
 
 # Route the whole level again, in a session of its own
 #
 # The repair session below writes its legalized database without signal
-# wires to eco_placed.odb and starts this script again with ECO_PHASE set to
-# reroute. The level is then routed in detail afresh from the global routes
+# wires to eco_placed.odb and hands on to a new session of this script with
+# ECO_PHASE set to reroute (flow/eco_sessions.sh). The level is then routed in detail afresh from the global routes
 # that the database keeps for every net (those of the routing stage, and the
 # repair session's incremental ones for the nets that it changed), and
 # repaired once more on the new routes with the same steps as the first
@@ -641,9 +649,7 @@ if {$violations != 0} {
   }
   write_db $level_dir/eco_placed.odb
   puts "eco: $unwired wires removed, the level is routed whole in a new session"
-  exec env ECO_PHASE=reroute LEVEL=$level BUILD=$build THREADS=$threads \
-    [lindex [auto_execok openroad] 0] -no_init -no_splash -exit -threads $threads [info script] \
-    >@ stdout 2>@ stderr
+  hand_on [list ECO_PHASE=reroute ECO_ROUND=$eco_round]
   exit
 }
 save_eco $violations

@@ -44,6 +44,9 @@ signoff_step drain_function run signoff/tru_drain.toml --only lock,design,bench,
 # the stage template reruns a stage that was killed before it ended
 step stage_restart bash scripts/stage_restart_test.sh
 
+# the ECO stage runs its sessions one after another
+step eco_sessions bash scripts/eco_sessions_test.sh
+
 # synthesis of every level, placement of the return-buffer partition
 step synthesis make synth THREADS="$THREADS"
 step rbuf_place make tru_rbuf.place THREADS="$THREADS"
