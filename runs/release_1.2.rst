@@ -187,3 +187,45 @@ Views
 hand-off views and listed 36 of them in ``build/handoff/MANIFEST.rst``
 (``doc/integration.rst``, "Hand-off views"); the mean clock arrivals at the top's port
 registers in its integration SDC equal those of the top's sign-off run.
+
+One make signoff from an empty checkout of cd4835d
+--------------------------------------------------
+
+``make -j3 SIGNOFF_CORES=3 signoff`` was started in a fresh clone of cd4835d with an
+empty build (2026-12-26, 20:02 UTC). The stage inputs of cd4835d are those of b1842e9.
+
+The partitions: every stage database from synthesis to the final stage came out byte
+for byte the same as release 1.2's (``synth.v`` and the placement, clock tree, routing,
+ECO and final databases compared by checksum; the GDS files differ, and what differs in
+them was not read). Both sign-off runs gave SIGNOFF PASS, 29 passed, with release 1.2's
+figures, and so did both runs with the release bars (``--release``, own ``--out``).
+
+The top: synthesis, floorplan, power grid and global placement came out byte for byte
+the same. The placement stage mirrored 8,922 cells, as in release 1.2, but eight
+``return_data`` registers in other orientations (the two DEF files compared), and the
+clock tree stage then mirrored 9,099 cells against 9,096: ``optimize_mirroring`` does
+not repeat at a fixed thread count. The clock tree stage's timing came out within
+0.7 ps of total hold slack of release 1.2's. The routing stage ended with 0 markers,
+setup +26.2 ps at SS and hold -8.0 ps at FF (release 1.2: +16.4 ps, -7.6 ps).
+
+The top's ECO stage failed, and with it the run:
+
+- Round 1 put 46 delay cells in front of hold endpoints (96 cells changed, 564 nets
+  touched); its detailed route took 1,215 s and left one marker, M3 spacing between
+  ``net5131`` and ``u_rbuf3``, 13 nm above the partition's top edge, where its M3
+  obstruction ends. ``net5131`` is a net of the round's own repair, from a new
+  ``BUFx2`` (``wire5132``) to an ``INVx1`` (``_09365_``) 2.8 um above that edge. Two
+  reroutes of the marked net in the same session left two and then three markers at
+  the same place (1,080 s and 1,169 s).
+- The stage then routed the whole level again from the kept global routes in a new
+  session: 0 markers after 1,200 s, and its repair rounds took fast hold from -0.2 ps
+  to +4.3 ps and then +1.5 ps, below the top's 6 ps floor, so a third round started.
+- In the third round's detailed route the kernel's out-of-memory killer ended the
+  rerouting session (15.1 GB resident). Each session had started the next one itself
+  and waited for it, so four sessions of 15 to 16 GB were resident: the first, the
+  rerouting one, and the second and third rounds. The stage failed at 23:47 UTC, and
+  the top's sign-off run and ``make checks`` were not run; the second and third rounds'
+  sessions, left running without their parents, were stopped by hand.
+
+54f1a27 runs the ECO stage's sessions one after another (``flow/eco_sessions.sh``):
+a session that hands on writes the next session's settings and ends.

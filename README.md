@@ -24,6 +24,14 @@ stage up to date) gave SIGNOFF PASS at every level with the record compared
 FF included: **the design is signed off at commit b1842e9**. `signoff/pending` is
 empty.
 
+One uninterrupted `make signoff` from an empty checkout of cd4835d, whose stage inputs
+are those of b1842e9, did not finish (`runs/release_1.2.rst`, "One make signoff from an
+empty checkout of cd4835d"): both partitions came out byte for byte as in release 1.2
+and passed, but the top's ECO stage stacked four OpenROAD sessions of 15 to 16 GB and
+the kernel's out-of-memory killer ended one of them, so the top's sign-off and the
+project's checks were not run. Commit 54f1a27 runs the ECO stage's sessions one after
+another; HEAD has not yet been built whole by one `make signoff`.
+
 Against release 1.1 the flow routes every level's clock trunks ahead of its other nets,
 its ECO stage routes marked nets again, falls back to a detailed route from the kept
 global routes and reads hold at SS as well as FF, the top's clock tree stage splits
@@ -122,12 +130,20 @@ Closed:
   stage template's test included).
 
 Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD differs from
-b1842e9 only in records and documents. Weaknesses that stay:
-- Release 1.2 is one build from an empty checkout, but not one run of `make signoff`
-  at one commit: it was continued across six commits (`runs/release_1.2.rst`, "How the
-  build was made"), an unfinished ECO database was moved aside by hand once, and the
-  dates of the top's `route.odb` and `route.hash` were set back by hand once (a
-  template fault since fixed); all 35 stage hash files match b1842e9.
+b1842e9 in records, documents and the ECO stage's session driver (54f1a27), and is not
+signed off as a whole. Weaknesses that stay:
+- No single run of `make signoff` from an empty checkout has yet ended. Release 1.2 is
+  one build from an empty checkout, but it was continued across six commits
+  (`runs/release_1.2.rst`, "How the build was made"), an unfinished ECO database was
+  moved aside by hand once, and the dates of the top's `route.odb` and `route.hash`
+  were set back by hand once (a template fault since fixed); all 35 stage hash files
+  match b1842e9. The one uninterrupted run, from cd4835d, stopped in the top's ECO
+  stage on memory (above).
+- The top's ECO at cd4835d spent 64 minutes on one marker before its fallback: M3
+  spacing 13 nm above `u_rbuf3`'s top edge, where the partition's M3 obstruction ends,
+  on a net of the round's own repair. Two reroutes of that net in the same session
+  left it; the whole reroute in a new session cleared it. Why the router leaves a wire
+  that close to an obstruction was not established.
 - The drain's setup at SS is +0.3 ps in its sign-off run (its ECO stage read +9.2 ps
   with scan_en at 0), and flat timing reads the same endpoint at +4.9 ps; flat hold at
   FF is +1.5 ps on the quad inputs, whose budget counts from the mean register
@@ -167,15 +183,21 @@ b1842e9 only in records and documents. Weaknesses that stay:
 - The global router drops the wires of the routed H-tree branches during the routing
   stage's repair, with their pins and cells unchanged. The stage puts a copy back, and
   the cause is not known.
-- The ECO stage's first session stays resident while the session that routes the
-  level whole runs (12.5 GB beside 14.2 GB on the drain), so two levels' ECO stages
-  side by side can exhaust the machine's 47 GB; a trial was killed so.
+- The ECO stage's sessions run one after another since 54f1a27; the top's largest
+  reached 16.6 GB in the run of cd4835d, and the drain's 14.2 GB before. Under
+  `make -j3` the partitions' ECO stages still run side by side, and the top's runs
+  beside their sign-off runs.
 - The drain's clock tree stage wrote two different databases in two runs at 4 threads
   from the same placement, and did so at 8 threads in the build of 7e2d0e5 as well: its
   log differs from release 1.1's only in `optimize_mirroring` (18,705 cells mirrored
   against 18,704) and what follows from it. The top's placement stage differs between
   runs the same way (8,966, 8,967 and 8,964 cells). So `optimize_mirroring` does not
   repeat at a fixed thread count; the flow does not yet run it in a way that repeats.
+  In the run of cd4835d the top's placement stage mirrored as many cells as release
+  1.2's (8,922) but eight registers the other way, while both partitions repeated byte
+  for byte. OpenROAD pull request 10573 ("dpl: make optimize_mirroring deterministic",
+  merged in June 2026) names such a fault; whether the installed OpenROAD (version
+  26Q2) carries that change was not established.
   The drain's routing stage at 8 threads wrote a database with other bytes from the
   same inputs, but the DEF written from each is the same file, the parasitics differ
   only in their date line and the two logs only in run times (`runs/release_1.1.rst`,
@@ -217,7 +239,7 @@ b1842e9 only in records and documents. Weaknesses that stay:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs the function checks with `signoff`, the test of the stage template (a stage killed before it ended runs again), synthesis of every level, placement of `tru_rbuf` with its floorplan check, and the early sign-off of every level |
+| `bash .ci/run` | the test command: `make ci`, which runs the function checks with `signoff`, the test of the stage template (a stage killed before it ended runs again), the test of the ECO stage's session driver, synthesis of every level, placement of `tru_rbuf` with its floorplan check, and the early sign-off of every level |
 | `make synth`, `make place`, `make LEVEL.STAGE` | the flow, stage by stage (`synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `route`, `finish`); a stage reruns when the content of its inputs changes; the partitions' final stage starts from their ECO stage (`FINISH_SOURCE=route` or `FINISH_SOURCE_tru_drain=route` starts it from routing) |
 | `make tru_top.bumps` | writes the top's modelled bumps into `signoff/tru_top.toml` from its power grid |
 | `make LEVEL.picture_final` | the routed layout picture |
