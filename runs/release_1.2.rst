@@ -229,3 +229,6 @@ The top's ECO stage failed, and with it the run:
 
 54f1a27 runs the ECO stage's sessions one after another (``flow/eco_sessions.sh``):
 a session that hands on writes the next session's settings and ends.
+On the build of this run, with 54f1a27, ``make tru_rbuf.eco`` and ``make
+tru_drain.eco`` ran the partitions' ECO stages again through the session driver: each
+wrote an ``eco.odb`` byte for byte the same as before (each stage ends in one session).

@@ -593,3 +593,23 @@ named in the last column give the cause and the fix.
      - 0
      - 1,202.3 / 5,427.3 um2
      - Release 1.2
+   * - ``tru_rbuf``, ``tru_drain``
+     - cd4835d
+     - ``make signoff`` from an empty checkout: every stage database byte for byte as in release 1.2; SIGNOFF PASS in ``make signoff`` and with ``--release`` (29 passed each); at 54f1a27 both ECO stages, run through the session driver, wrote the same databases byte for byte
+     - +17.3 / +0.3 ps
+     - 0 ps
+     - +6.4 / +4.5 ps
+     - 
+     - 0
+     - 1,202.3 / 5,427.3 um2
+     - Release 1.2, "One make signoff from an empty checkout of cd4835d"
+   * - ``tru_top``
+     - cd4835d
+     - the same run: eight registers mirrored otherwise at placement; routing 0 markers; ECO round 1 left one M3 spacing marker at ``u_rbuf3``'s top edge, two reroutes of its net did not clear it, the whole reroute did (0 markers), hold at FF +1.5 ps after round 2; the rerouting session was killed by the out-of-memory killer in round 3 with four sessions resident
+     - +26.2 ps (routing)
+     - 0 ps
+     - -8.0 ps (routing)
+     - 
+     - 0 (whole reroute)
+     - 
+     - Release 1.2, "One make signoff from an empty checkout of cd4835d"
