@@ -232,3 +232,11 @@ a session that hands on writes the next session's settings and ends.
 On the build of this run, with 54f1a27, ``make tru_rbuf.eco`` and ``make
 tru_drain.eco`` ran the partitions' ECO stages again through the session driver: each
 wrote an ``eco.odb`` byte for byte the same as before (each stage ends in one session).
+
+The top's ECO stage was started again through the driver on the same routed database
+(``flow/eco_sessions.sh`` with the stage's command, outside make, 23:52 UTC). When this
+record was written (01:30 UTC) it had followed the failed run's path step for step:
+the same 96 changed cells and the same marker after round 1, the same two reroutes of
+its net, then the whole reroute in a second session, started after the first had ended
+(0 markers, fast hold -0.2 ps, then 29 cells changed). One OpenROAD session was
+resident at a time, 16.3 GB at most. Its end is not recorded here.
