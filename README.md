@@ -163,8 +163,9 @@ signed off as a whole. Weaknesses that stay:
   enable net; each round does route every clock net with a non-default rule again,
   its clock net among them, among the wires still in place. Why the router then
   finds no access point on that pin was not established. The fallback costs about
-  50 minutes. It has not yet run on the top, where it now keeps the clock trunks'
-  wires instead of routing them again.
+  50 minutes. On the top it ran first in the run of cd4835d, keeping the clock trunks'
+  wires: 0 markers after 20 minutes, where two reroutes of the marked net had left
+  the marker.
 - The drain's two builds from clean checkouts of 7e2d0e5 and 3492d87 have clock tree
   databases that differ by one mirrored cell (`optimize_mirroring`), and the first one's
   trunks detoured; that the trunks routed ahead no longer follow such small changes is
