@@ -318,18 +318,23 @@ level_global_route -start_incremental
 # with it the return buffer's ECO came out different, so they keep their
 # signed-off databases.
 #
-# The top repairs slew once with scan_en free first: held at 0, the scan
-# enable tree is a constant whose slew nobody checks, and the top's tree
+# Every level first splits the nets whose extracted slew the resizer does
+# not see (flow/slew_split.tcl) and repairs slew once with scan_en free:
+# held at 0, the scan enable tree is a constant and repair_design leaves its
+# slew alone, while sign-off checks that slew in every mode. The top's tree
 # came out of routing at up to 401 ps on the quad input registers' SE pins.
+# The partitions did this at the top only until a build of the drain left
+# its scan enable input net, 24 loads over about 70 um, at 325 ps at FF
+# against the 320 ps limit after three rounds, and failed sign-off on it.
 set setup_margin [expr {$level eq "tru_drain" ? 20 : 5}]
 if {$level eq "tru_top"} {
   foreach cell $hold_delay_cells {
     set_dont_use [get_lib_cells */$cell]
   }
-  source $flow_dir/tru_top/slew_split.tcl
-  split_slew_nets
-  repair_design -slew_margin 15 -cap_margin 15
 }
+source $flow_dir/slew_split.tcl
+split_slew_nets
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200 -verbose

@@ -1,7 +1,7 @@
-# Slew splits of the top's post-route ECO
+# Slew splits of the post-route ECO
 #
-# Sourced by the ECO stage (flow/eco.tcl) at the top, after it has read the
-# routed level's extraction for both corners and opened an incremental
+# Sourced by the ECO stage (flow/eco.tcl) at every level, after it has read
+# the routed level's extraction for both corners and opened an incremental
 # global route.
 
 # Split the nets whose extracted slew the resizer does not see
@@ -10,7 +10,9 @@
 # enable tree one BUFx24 drove 79 flop and buffer inputs spread over
 # 28 x 7 um: estimated, the net stood under the limit, while routed, with
 # 91 um of wire mostly on M2 and M3, it brought 330 ps of slew to the far
-# inputs at FF, and three ECO rounds of repair_design left it as it was.
+# inputs at FF, and three ECO rounds of repair_design left it as it was. The
+# drain's scan enable input net (a BUFx12 driving 24 loads over about 70 um)
+# did the same in one build: 325 ps at FF against 320 ps after three rounds.
 # So each signal net with more than GROUP_SIZE loads on which the extraction
 # that the stage read shows a load's slew over the limit less MARGIN (repair's own
 # 15%) is split before repair: its loads, taken in order along the longer
