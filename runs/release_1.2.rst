@@ -240,3 +240,70 @@ the same 96 changed cells and the same marker after round 1, the same two rerout
 its net, then the whole reroute in a second session, started after the first had ended
 (0 markers, fast hold -0.2 ps, then 29 cells changed). One OpenROAD session was
 resident at a time, 16.3 GB at most. Its end is not recorded here.
+
+One make signoff from an empty checkout of f15bd6c
+--------------------------------------------------
+
+``make -j3 SIGNOFF_CORES=5 signoff`` was started in a fresh clone of f15bd6c with an
+empty build (2026-12-27, 01:37 UTC). The stage inputs of f15bd6c are those of
+release 1.2 except the ECO stage's session driver (54f1a27).
+
+``tru_rbuf``: every stage database from synthesis to the final stage came out byte
+for byte as release 1.2's; SIGNOFF PASS, 29 passed, in ``make signoff`` and with the
+release bars (``--release``, own ``--out``), with release 1.2's figures.
+
+``tru_drain`` failed sign-off, and with it the run's bar:
+
+- Synthesis to placement came out byte for byte as release 1.2's. The clock tree
+  stage mirrored 18,705 cells against 18,704: one register,
+  ``u_return.g_return[3].captured[4]``, stands MY instead of R0 at the same place
+  (every cell's master, place and orientation compared); nothing else differs.
+- Routing: 0 markers; setup at SS -42.6 ps with scan_en free (release 1.2: -22.2 ps),
+  hold at FF +3.0 ps.
+- ECO: round 1's detailed route stopped with DRT-1231 on
+  ``st_free_count[4]$_SDFF_PN0_/SE``; the whole reroute in a new session took
+  2,565 s (0 markers), and three rounds followed (33, 4 and 0 cells changed, 0
+  markers each). Setup with scan_en at 0 +19.5 ps, hold +7.3 ps at FF; four slew
+  misses stayed after every round.
+- Sign-off: ``SIGNOFF FAIL tru_drain: 28 passed; failed: electrical`` in ``make
+  signoff`` and with ``--release``: four inputs on the drain's scan enable input net
+  ``net1168`` (a BUFx12 behind the ``scan_en`` port driving 24 loads spread over
+  about 70 um) reach 325.0, 323.8, 323.2 and 323.2 ps of slew at FF against the
+  320 ps limit, in both modes. Setup +15.0 ps, hold +8.0 ps; every other check
+  passed.
+
+Why the ECO left the slew: with scan_en held at 0, the net is a constant and
+``repair_design`` left it; ``repair_design`` also buffers by its own wire estimate,
+while the extraction showed the slew. The top had met the same fault on its scan
+enable tree and splits such nets before repair (``flow/slew_split.tcl``). Commit
+352a82f does this at every level and repairs slew once with scan_en free there too.
+
+Why ``optimize_mirroring`` does not repeat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the source of OpenROAD's detailed placer (``OptimizeMirroring::run``, read in OpenROAD's
+public repository; that the installed 26Q2 build carries the same code was
+not established), the mirroring step keeps each net's box in a hash table keyed by the
+net's address, copies the table into a list and sorts it by half-perimeter wire length
+with an unstable sort; the cells are then tried in the list's order, and a cell is
+mirrored when that does not lengthen its nets as they stand at its turn. Nets of equal
+length therefore come in an order that follows their addresses, and so can the
+decisions.
+
+Trials on the build of this run, none of which changed the flow:
+
+- Two OpenROAD sessions that read the same database give its nets other addresses
+  (printed from Tcl); started under ``setarch --addr-no-randomize`` they give the same.
+- Under ``setarch --addr-no-randomize``, the drain's synthesis to clock tree stages
+  ran twice in two empty builds (8 threads) and came out byte for byte the same, and
+  equal to this run's (the register above stands MY in all three).
+- Under ``setarch --addr-no-randomize``, the top's placement stage ran twice on this
+  run's global placement (8 threads): 8,924 and 8,926 cells mirrored, four
+  ``return_data`` registers in other orientations at the same places, nothing else
+  different. Fixed addresses at the start of a session are therefore not enough; the
+  stage's repairs run on 8 threads before the mirroring, and where their allocations
+  leave the nets was not traced.
+
+The flow is unchanged. A next step would run the mirroring in a session of its own, on
+a database just read with fixed addresses, and repeat the stage three times; that was
+not tried.

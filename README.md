@@ -252,7 +252,7 @@ signed off as a whole. Weaknesses that stay:
 | `make budget_tables` | writes the per-partition budget tables into the specification from `make checks` and `make tru_top.port_paths` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level; partitions first, then `tru_top` |
-| `make -j3 signoff` | every level from a clean build to its sign-off run (each partition's run starts beside the top's flow), then `make checks`; verdicts in `build/verdicts/`, and the target fails if any run or check fails |
+| `make -j3 signoff` | every level from a clean build to its sign-off run (each partition's run starts beside the top's flow) and `make checks` (beside the top's run, once every level's final stage has ended); verdicts in `build/verdicts/`, and the target fails if any run or check fails. `SIGNOFF_CORES_tru_top=8` gives the top's run, which ends the build, more cores |
 
 The build goes to `build/`, which you can make a link to a large disk. Each level's flow stages
 run at a fixed thread count, since a stage repeats byte for byte only at a fixed count:
