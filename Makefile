@@ -94,12 +94,12 @@ ci:
 # Partitions first, since the top's levels check reads their runs and its IR
 # analysis loads each partition with the power that its run measured. With -j,
 # each partition's run starts once its own views exist, beside the top's flow.
-# The project's checks read only the final databases, so they start once every
-# level's final stage has ended and run beside the top's sign-off run. Every run
-# and check is made even after a failure: each run's verdict goes to
-# build/verdicts/LEVEL and the checks' to build/verdicts/checks, the output to
-# build/verdicts/LEVEL.log, and the target fails at the end if any run or check
-# failed. SIGNOFF_CORES sets each run's cores, SIGNOFF_CORES_LEVEL one level's.
+# Every run and check is made even after a failure: each run's verdict goes to
+# build/verdicts/LEVEL, its output to build/verdicts/LEVEL.log, and the target
+# fails at the end if any run or check failed. The project's checks come after the
+# three runs, since flat timing reads the layouts and extractions that the runs
+# write. SIGNOFF_CORES sets each run's cores, SIGNOFF_CORES_LEVEL one level's, so
+# that the top's run, which nothing else runs beside, can take more.
 SIGNOFF_CORES ?= 4
 $(foreach level,$(LEVELS),$(eval SIGNOFF_CORES_$(level) ?= $$(SIGNOFF_CORES)))
 
@@ -117,17 +117,11 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call level_signoff,$(partition),$(partition).finish $(partition).abstract $(partition).timing_slow $(partition).timing_fast $(partition).timing_typical,)))
 $(eval $(call level_signoff,tru_top,tru_top.finish $(PARTITIONS:%=%.signoff),$(MAKE) --no-print-directory tru_top.power_load &&))
 
-.PHONY: signoff signoff_checks
-signoff_checks: $(LEVELS:%=%.finish)
-	@mkdir -p $(BUILD)/verdicts
-	@echo "signoff: checks started"
-	@if $(MAKE) --no-print-directory checks CHECK_STAGE=final > $(BUILD)/verdicts/checks.log 2>&1; \
-	  then echo pass > $(BUILD)/verdicts/checks; else echo fail > $(BUILD)/verdicts/checks; fi
-	@grep -E "FAIL|Error|error:" $(BUILD)/verdicts/checks.log | sed "s/^/signoff: checks: /" || true
-
-signoff: $(LEVELS:%=%.signoff) signoff_checks
+.PHONY: signoff
+signoff: $(LEVELS:%=%.signoff)
 	@status=0; \
-	for level in $(LEVELS) checks; do \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	for level in $(LEVELS); do \
 	  verdict=$$(cat $(BUILD)/verdicts/$$level 2>/dev/null || echo missing); \
 	  echo "signoff: $$level $$verdict"; \
 	  test "$$verdict" = pass || status=1; \

@@ -272,6 +272,21 @@ release bars (``--release``, own ``--out``), with release 1.2's figures.
   320 ps limit, in both modes. Setup +15.0 ps, hold +8.0 ps; every other check
   passed.
 
+``tru_top``: synthesis to global placement came out byte for byte as release 1.2's;
+the placement stage mirrored 8,927 cells (release 1.2: 8,922) and the clock tree stage
+9,091 (9,096). Routing: 0 markers, setup +36.2 ps, hold -4.6 ps at FF. ECO: two rounds
+(92 and 9 cells changed), 0 markers in each, with no marker at ``u_rbuf3``'s edge this
+time; hold +0.3 ps and then +8.0 ps at FF, setup +28.1 ps. The top's sign-off run
+(5 cores) gave ``SIGNOFF FAIL tru_top: 29 passed; failed: levels``: ``levels`` reads
+the partitions' runs and found the drain's FAIL; every other check passed, ``record``
+among them (wire length 313,000 um against 313,750 um). Setup +28.1 ps, hold +7.4 ps,
+power 94.5 mW. ``make checks`` then passed every check: flat setup +15.0 ps at SS
+(release 1.2: +4.9 ps), flat hold +5.8 ps at FF (+1.5 ps), the top's register skew
+79.8 ps at SS, tap spread 5.9 ps, insertion 452.3 ps; scan shift and four-state reset
+at every level. ``make signoff`` ended with ``tru_rbuf pass``, ``tru_drain fail``,
+``tru_top fail`` at 06:52 UTC, 5 h 15 min after its start. The top's run with the
+release bars was stopped by hand, since ``levels`` would fail there too.
+
 Why the ECO left the slew: with scan_en held at 0, the net is a constant and
 ``repair_design`` left it; ``repair_design`` also buffers by its own wire estimate,
 while the extraction showed the slew. The top had met the same fault on its scan
@@ -307,3 +322,31 @@ Trials on the build of this run, none of which changed the flow:
 The flow is unchanged. A next step would run the mirroring in a session of its own, on
 a database just read with fixed addresses, and repeat the stage three times; that was
 not tried.
+
+The ECO stage of 352a82f on this build's routed partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of 352a82f was run through ``flow/eco_sessions.sh`` outside make on copies
+of this build's routed ``tru_drain`` and ``tru_rbuf`` (the same thread counts), then the
+final stage, then ``signoff run --only
+placement,lvs,electrical,parasitics,corners,slack,clocks,routing,drc,ir,structure`` with
+an own ``--out``. The other 18 checks (function, equivalence, power, grid, goals,
+record and the rest) were not run on these databases.
+
+- ``tru_drain``: round 1 again stopped with DRT-1231 and the level was routed whole in
+  a new session; the repair there split ``net1168`` (24 loads, 311.2 ps at that
+  point) into two groups behind BUFx4f cells; one round, 0 markers, 0 slew misses,
+  setup +21.2 ps with scan_en at 0, hold +7.3 ps at FF. Sign-off: the 11 checks
+  passed (``SIGNOFF PARTIAL``, 11 passed), setup +13.1 ps, hold +7.3 ps. With
+  scan_en free the stage reads setup at -159.0 ps, on paths from ``scan_en`` through
+  the new buffers; sign-off holds scan_en in both modes, so these paths are not timed
+  there.
+- ``tru_rbuf``: the split took one net of 61 loads (278.6 ps); one round, 0 markers,
+  0 slew misses; the 11 checks passed, setup +16.3 ps, hold +6.9 ps. Its databases
+  from the ECO stage on are no longer release 1.2's.
+
+``make ci`` at 6543f2a, in a fresh clone with an empty build and an empty HOME: 11
+passed. That commit also held a change of ``make signoff`` that ran the project's
+checks beside the top's sign-off run; it was taken back in the next commit, since flat
+timing reads the layouts and extractions that the sign-off runs write. The per-level
+sign-off core count from that change stays.

@@ -613,3 +613,33 @@ named in the last column give the cause and the fix.
      - 0 (whole reroute)
      - 
      - Release 1.2, "One make signoff from an empty checkout of cd4835d"
+   * - ``tru_rbuf``
+     - f15bd6c
+     - ``make signoff`` from an empty checkout: every stage database byte for byte as in release 1.2; SIGNOFF PASS in ``make signoff`` and with ``--release`` (29 passed each)
+     - +17.3 ps
+     - 0 ps
+     - +6.4 ps
+     - 
+     - 0
+     - 1,202.3 um2
+     - Release 1.2, "One make signoff from an empty checkout of f15bd6c"
+   * - ``tru_drain``
+     - f15bd6c
+     - the same run: one register mirrored otherwise at the clock tree stage; routing 0 markers; ECO round 1 stopped with DRT-1231, whole reroute 0 markers, three rounds, four slew misses left; SIGNOFF FAIL, failed ``electrical`` only (scan enable input net 325.0 ps at FF against 320 ps), in ``make signoff`` and with ``--release``
+     - +15.0 ps
+     - 0 ps
+     - +8.0 ps
+     - 
+     - 0 (whole reroute)
+     - 5,426 um2
+     - Release 1.2, "One make signoff from an empty checkout of f15bd6c"
+   * - ``tru_drain``, ``tru_rbuf``
+     - 352a82f
+     - the ECO stage with slew splits at every level, run outside make on the routed databases of the f15bd6c build, then the final stage and 11 sign-off checks (``--only``): the drain split its scan enable input net into two groups after its whole reroute, one round, 0 markers, 0 slew misses; the return buffer split one net of 61 loads, one round, 0 markers; both passed every check run
+     - +13.1 / +16.3 ps
+     - 0 ps
+     - +7.3 / +6.9 ps
+     - 
+     - 0
+     - 
+     - Release 1.2, "One make signoff from an empty checkout of f15bd6c"

@@ -24,13 +24,21 @@ stage up to date) gave SIGNOFF PASS at every level with the record compared
 FF included: **the design is signed off at commit b1842e9**. `signoff/pending` is
 empty.
 
-One uninterrupted `make signoff` from an empty checkout of cd4835d, whose stage inputs
-are those of b1842e9, did not finish (`runs/release_1.2.rst`, "One make signoff from an
-empty checkout of cd4835d"): both partitions came out byte for byte as in release 1.2
-and passed, but the top's ECO stage stacked four OpenROAD sessions of 15 to 16 GB and
-the kernel's out-of-memory killer ended one of them, so the top's sign-off and the
-project's checks were not run. Commit 54f1a27 runs the ECO stage's sessions one after
-another; HEAD has not yet been built whole by one `make signoff`.
+Two uninterrupted runs of `make signoff` from an empty checkout have not given the
+bar (`runs/release_1.2.rst`, the sections "One make signoff from an empty checkout of
+cd4835d" and "... of f15bd6c"). In the first the top's ECO stage stacked four OpenROAD
+sessions and one was killed for memory (54f1a27 runs them one after another). In the
+second, of f15bd6c, `tru_rbuf` came out byte for byte as in release 1.2 and passed, but
+one drain register was mirrored otherwise (`optimize_mirroring`), and the drain failed
+sign-off's `electrical` check on four inputs of its scan enable input net, 325 ps of
+slew at FF against 320 ps, which three ECO rounds had left. 352a82f makes every
+level's ECO stage split such nets and repair slew with scan_en free, as the top's
+already did; on that build's routed drain it left 0 slew misses, and the drain's
+physical sign-off checks then passed (11 checks run, not the whole command). In
+the same run the top gave 29 of 30, failing only `levels`, which reads the partitions'
+runs (setup +28.1 ps, hold +7.4 ps, its record within 2%), and every project check
+passed, flat timing included. HEAD has not yet been built
+whole by one `make signoff`.
 
 Against release 1.1 the flow routes every level's clock trunks ahead of its other nets,
 its ECO stage routes marked nets again, falls back to a detailed route from the kept
@@ -130,15 +138,24 @@ Closed:
   stage template's test included).
 
 Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD differs from
-b1842e9 in records, documents and the ECO stage's session driver (54f1a27), and is not
-signed off as a whole. Weaknesses that stay:
+b1842e9 in records, documents, the ECO stage's session driver (54f1a27), the ECO
+stage's slew splits and scan-enable slew repair at every level (352a82f), and a
+sign-off core count per level in `make signoff`; it is not signed off as a whole. Weaknesses that stay:
 - No single run of `make signoff` from an empty checkout has yet ended. Release 1.2 is
   one build from an empty checkout, but it was continued across six commits
   (`runs/release_1.2.rst`, "How the build was made"), an unfinished ECO database was
   moved aside by hand once, and the dates of the top's `route.odb` and `route.hash`
   were set back by hand once (a template fault since fixed); all 35 stage hash files
   match b1842e9. The one uninterrupted run, from cd4835d, stopped in the top's ECO
-  stage on memory (above).
+  stage on memory, and the second, from f15bd6c, failed the drain's `electrical`
+  check (above). That run took 4 h 35 min to the top's sign-off run: the drain's
+  ECO stage alone took 100 minutes (DRT-1231, the whole reroute, three rounds), and
+  the top waits for the drain's views.
+- The slew splits at every level (352a82f) were tried on one build's routed
+  partitions only, with 11 of the 29 sign-off checks; they add two to four BUFx4f
+  cells on scan enable nets, and with scan_en free the drain's ECO then reads
+  setup at -159.0 ps on paths from `scan_en`, which sign-off holds in both modes.
+- `SIGNOFF_CORES_LEVEL` (one level's sign-off cores) was checked with `make -n` only.
 - The top's ECO at cd4835d spent 64 minutes on one marker before its fallback: M3
   spacing 13 nm above `u_rbuf3`'s top edge, where the partition's M3 obstruction ends,
   on a net of the round's own repair. Two reroutes of that net in the same session
@@ -188,6 +205,14 @@ signed off as a whole. Weaknesses that stay:
   reached 16.6 GB in the run of cd4835d, and the drain's 14.2 GB before. Under
   `make -j3` the partitions' ECO stages still run side by side, and the top's runs
   beside their sign-off runs.
+- Why `optimize_mirroring` does not repeat: it takes nets of equal wire length in an
+  order that follows their addresses (OpenROAD's source, read). Started with
+  address-space randomization off, two sessions give a database's nets the same
+  addresses and the drain's stages up to the clock tree repeated twice, but the
+  top's placement stage still mirrored four registers differently in two runs, so
+  the flow was left as it is (`runs/release_1.2.rst`, "Why optimize_mirroring does
+  not repeat"). In the run of f15bd6c the top mirrored 8,927 cells at placement
+  (8,922 in release 1.2) and one drain register stood otherwise.
 - The drain's clock tree stage wrote two different databases in two runs at 4 threads
   from the same placement, and did so at 8 threads in the build of 7e2d0e5 as well: its
   log differs from release 1.1's only in `optimize_mirroring` (18,705 cells mirrored
@@ -252,7 +277,7 @@ signed off as a whole. Weaknesses that stay:
 | `make budget_tables` | writes the per-partition budget tables into the specification from `make checks` and `make tru_top.port_paths` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level; partitions first, then `tru_top` |
-| `make -j3 signoff` | every level from a clean build to its sign-off run (each partition's run starts beside the top's flow) and `make checks` (beside the top's run, once every level's final stage has ended); verdicts in `build/verdicts/`, and the target fails if any run or check fails. `SIGNOFF_CORES_tru_top=8` gives the top's run, which ends the build, more cores |
+| `make -j3 signoff` | every level from a clean build to its sign-off run (each partition's run starts beside the top's flow) then `make checks`; verdicts in `build/verdicts/`, and the target fails if any run or check fails. `SIGNOFF_CORES_tru_top=8` gives the top's run, which nothing else runs beside, more cores |
 
 The build goes to `build/`, which you can make a link to a large disk. Each level's flow stages
 run at a fixed thread count, since a stage repeats byte for byte only at a fixed count:
