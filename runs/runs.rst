@@ -633,6 +633,16 @@ named in the last column give the cause and the fix.
      - 0 (whole reroute)
      - 5,426 um2
      - Release 1.2, "One make signoff from an empty checkout of f15bd6c"
+   * - ``tru_top``
+     - f15bd6c
+     - the same run: 8,927 cells mirrored at placement; routing 0 markers; ECO two rounds, 0 markers; SIGNOFF FAIL, failed ``levels`` only (the drain's run failed); ``make checks`` passed, flat setup +15.0 ps, flat hold +5.8 ps
+     - +28.1 ps
+     - 0 ps
+     - +7.4 ps
+     - 
+     - 0
+     - 2,535.1 um2
+     - Release 1.2, "One make signoff from an empty checkout of f15bd6c"
    * - ``tru_drain``, ``tru_rbuf``
      - 352a82f
      - the ECO stage with slew splits at every level, run outside make on the routed databases of the f15bd6c build, then the final stage and 11 sign-off checks (``--only``): the drain split its scan enable input net into two groups after its whole reroute, one round, 0 markers, 0 slew misses; the return buffer split one net of 61 loads, one round, 0 markers; both passed every check run
