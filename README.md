@@ -37,8 +37,8 @@ already did; on that build's routed drain it left 0 slew misses, and the drain's
 physical sign-off checks then passed (11 checks run, not the whole command). In
 the same run the top gave 29 of 30, failing only `levels`, which reads the partitions'
 runs (setup +28.1 ps, hold +7.4 ps, its record within 2%), and every project check
-passed, flat timing included. HEAD has not yet been built
-whole by one `make signoff`.
+passed, flat timing included. HEAD has not yet been built whole by one `make
+signoff`.
 
 Against release 1.1 the flow routes every level's clock trunks ahead of its other nets,
 its ECO stage routes marked nets again, falls back to a detailed route from the kept
@@ -140,7 +140,8 @@ Closed:
 Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD differs from
 b1842e9 in records, documents, the ECO stage's session driver (54f1a27), the ECO
 stage's slew splits and scan-enable slew repair at every level (352a82f), and a
-sign-off core count per level in `make signoff`; it is not signed off as a whole. Weaknesses that stay:
+sign-off core count per level in `make signoff`; it is not signed off as a whole.
+Weaknesses that stay:
 - No single run of `make signoff` from an empty checkout has yet ended. Release 1.2 is
   one build from an empty checkout, but it was continued across six commits
   (`runs/release_1.2.rst`, "How the build was made"), an unfinished ECO database was
@@ -277,7 +278,7 @@ sign-off core count per level in `make signoff`; it is not signed off as a whole
 | `make budget_tables` | writes the per-partition budget tables into the specification from `make checks` and `make tru_top.port_paths` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level; partitions first, then `tru_top` |
-| `make -j3 signoff` | every level from a clean build to its sign-off run (each partition's run starts beside the top's flow) then `make checks`; verdicts in `build/verdicts/`, and the target fails if any run or check fails. `SIGNOFF_CORES_tru_top=8` gives the top's run, which nothing else runs beside, more cores |
+| `make -j3 signoff` | every level from a clean build to its sign-off run (each partition's run starts beside the top's flow), then `make checks`; verdicts in `build/verdicts/`, and the target fails if any run or check fails. `SIGNOFF_CORES_tru_top=8` gives the top's run, which nothing else runs beside, more cores |
 
 The build goes to `build/`, which you can make a link to a large disk. Each level's flow stages
 run at a fixed thread count, since a stage repeats byte for byte only at a fixed count:
