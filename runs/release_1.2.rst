@@ -285,7 +285,7 @@ power 94.5 mW. ``make checks`` then passed every check: flat setup +15.0 ps at S
 79.8 ps at SS, tap spread 5.9 ps, insertion 452.3 ps; scan shift and four-state reset
 at every level. ``make signoff`` ended with ``tru_rbuf pass``, ``tru_drain fail``,
 ``tru_top fail`` at 06:52 UTC, 5 h 15 min after its start. The top's run with the
-release bars was stopped by hand, since ``levels`` would fail there too.
+release bars was stopped before its end, since ``levels`` would fail there too.
 
 Why the ECO left the slew: with scan_en held at 0, the net is a constant and
 ``repair_design`` left it; ``repair_design`` also buffers by its own wire estimate,
