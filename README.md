@@ -134,8 +134,9 @@ Closed:
   top's bench and five by the return buffer's own bench, and three change nothing at the
   ports under any input that the specification allows (`runs/mutant_survivors.rst`).
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
-  commits fc047bb, 3ae4ff3 and a995378 (9 passed each) and b2b1c05 (10 passed, the
-  stage template's test included).
+  commits fc047bb, 3ae4ff3 and a995378 (9 passed each), b2b1c05 (10 passed, the
+  stage template's test included) and 5932c93 (11 passed, the ECO session driver's
+  test included).
 
 Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD differs from
 b1842e9 in records, documents, the ECO stage's session driver (54f1a27), the ECO
