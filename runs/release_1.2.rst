@@ -350,3 +350,19 @@ passed. That commit also held a change of ``make signoff`` that ran the project'
 checks beside the top's sign-off run; it was taken back in the next commit, since flat
 timing reads the layouts and extractions that the sign-off runs write. The per-level
 sign-off core count from that change stays.
+
+The same ECO stage on release 1.2's routed drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed drain (the other mirroring variant, ``route.odb`` byte for byte
+as in the build of cd4835d) went through the ECO stage of 99b6b79 the same way: the
+repair split ``net3398`` (54 loads, 281.7 ps) into four groups; one round, 0 markers,
+0 slew misses, setup +8.0 ps with scan_en at 0 (release 1.2: +9.2 ps), hold +4.3 ps at
+FF. After the final stage, ``signoff run --only`` (the same 11 checks, own ``--out``)
+failed ``slack``: setup at SS -1.2 ps on ``alloc_fmt[0]`` into
+``metadata_word[16]$_DFF_P_/D``, 1 of 15,330 endpoints; release 1.2 read that path at
++0.3 ps. The checks that ended before the record was written (placement, structure,
+parasitics, electrical, corners, lvs, routing) passed. So with the slew splits the
+drain's build of that variant misses setup by 1.2 ps on its known thinnest path, where
+its ECO stage's 20 ps setup margin is not reached; a build that gets the other variant
+passed the 11 checks at +13.1 ps.

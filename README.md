@@ -153,6 +153,12 @@ Weaknesses that stay:
   check (above). That run took 4 h 35 min to the top's sign-off run: the drain's
   ECO stage alone took 100 minutes (DRT-1231, the whole reroute, three rounds), and
   the top waits for the drain's views.
+- The drain's setup on `alloc_fmt[0]` into `metadata_word[16]` decides its sign-off:
+  +0.3 ps in release 1.2, and -1.2 ps when release 1.2's routed drain goes through
+  the ECO stage of HEAD (slew splits, `runs/release_1.2.rst`, "The same ECO stage on
+  release 1.2's routed drain"). Which drain a build gets follows `optimize_mirroring`
+  (below), so HEAD's next build from an empty checkout may miss setup there by about
+  a picosecond; the path needs a fix at its cause before that build.
 - The slew splits at every level (352a82f) were tried on one build's routed
   partitions only, with 11 of the 29 sign-off checks; they add two to four BUFx4f
   cells on scan enable nets, and with scan_en free the drain's ECO then reads
