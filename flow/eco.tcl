@@ -358,10 +358,60 @@ if {$level eq "tru_top"} {
 # driver, at the qr_data[45] input port, where it took over 20 fF of wire
 # that it did not see: routed, it left 352 ps of slew and missed setup by
 # 45.8 ps.
+#
+# repair_timing -hold keeps a delay cell unless the design's worst setup
+# slack falls below the setup margin (OpenROAD's source, RepairHold; the
+# installed build's source was not read). With scan_en free that worst slack
+# is a scan enable path, already below the margin (-21.9 ps at SS on the
+# drain before its repair), so the check never takes a cell back, and a cell
+# can cost another path more setup than the margin allows. In the drain
+# built from release 1.2's routed database, the repair put an HB4xp67 at the
+# alloc_fmt[0] input for the hold of format_error, ahead of the branch to
+# metadata_word[16] as well; sign-off read that register's setup at SS at
+# -1.2 ps. So each delay cell that this repair inserted and that sees less
+# setup slack than the ECO's setup margin, with scan_en at 0, is taken out
+# again (there: hold9100 at 19.3 ps). The mending step below then puts a
+# delay beside the pin that needs it, or up its buffer chain only as far as
+# 70 ps of setup slack remain; there it went in front of format_error, and
+# sign-off read the metadata register at +117.7 ps.
+proc take_back_hold_cells {cells_before margin} {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports scan_en]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] || ![regexp {^hold} $name]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$output getName /]] slack_max]
+    if {$slack ne "" && $slack < $margin} {
+      puts [format "eco: taking back hold cell %s (%s), setup slack %.1f ps" \
+        $name [[$inst getMaster] getName] $slack]
+      lappend names $name
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  # remove_buffers with no argument removes every buffer: call it only with names
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "eco: [llength $names] hold cells of this repair taken back for setup"
+  return [llength $names]
+}
+
 unset_case_analysis [get_ports scan_en]
 set hold_margin 8
 if {$level ne "tru_top"} {
+  set cells_before_hold [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before_hold [$inst getName] 1
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 10 -verbose
+  take_back_hold_cells $cells_before_hold $setup_margin
 }
 
 # Mend the hold endpoints that repair left
