@@ -366,3 +366,106 @@ parasitics, electrical, corners, lvs, routing) passed. So with the slew splits t
 drain's build of that variant misses setup by 1.2 ps on its known thinnest path, where
 its ECO stage's 20 ps setup margin is not reached; a build that gets the other variant
 passed the 11 checks at +13.1 ps.
+
+Why the ECO's hold repair cost that path its setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's path (SS, ``func``): ``alloc_fmt[0]`` enters at 450 ps, then three HB4xp67
+delay cells and the input buffer, 376 ps from the port to the pin of ``metadata_word[16]`` (the
+register of ``new_fmt[0]``). The clock tree stage's hold repair put two of them there
+(``hold5658`` ahead of the input buffer, ``hold5659`` behind it); the third,
+``hold9100``, came from the ECO's ``repair_timing -hold``, ahead of the input buffer,
+so in front of both its branches. The endpoint that wanted it was ``format_error``,
+behind an AND3 on the other branch; ``metadata_word[16]`` kept +69.7 ps of hold at FF
+with it. The repair takes a cell back only when the design's worst setup slack falls
+below its setup margin (OpenROAD's source, ``RepairHold``; the installed build's
+source was not read); with scan_en free that worst slack is a scan enable path,
+already at -21.9 ps at SS before the repair, so the check never acts, and the ECO
+read the metadata path at 19.3 ps with the new cell unrouted.
+
+Commit 6ef4674 takes back every delay cell that the ECO's hold repair inserted and
+that reads less setup slack than the level's ECO setup margin (20 ps on the drain,
+5 ps on the return buffer) with scan_en at 0; the ECO's mending step then puts the
+delay beside the pin that needs it, or up its buffer chain only as far as 70 ps of
+setup slack remain. On a copy of release 1.2's routed drain (4 threads, outside
+make): ``hold9100`` was taken back, an HB1xp67 went in front of ``format_error``;
+round 1 left fast hold at +3.5 ps, below the 4 ps floor, and a second round ended at
++8.0 ps, setup +20.7 ps with scan_en at 0, 0 markers, 0 slew misses. The final stage
+and 11 sign-off checks (``--only``: placement, structure, lvs, electrical, parasitics,
+corners, slack, routing, clocks, ir, drc) passed: setup +12.2 ps
+(``alloc_valid`` into ``alloc_slot[0]``), hold +8.0 ps; the metadata path +117.7 ps
+at SS, ``format_error`` +11.0 ps of hold at FF.
+
+The take-back's threshold is the ECO's own setup margin, read before the new cells
+are routed; here the cell was taken back with 0.7 ps to spare, and sign-off read its
+path 20.5 ps worse than the ECO did. A cell that the ECO reads just above the margin
+stays.
+
+The other mirroring variant (the build of f15bd6c's routed drain, 3 threads, outside
+make) shows that case. The first session took back ``hold9083`` (19.9 ps) and
+``hold9233`` (16.6 ps), and the mending step put an HB1xp67 in
+front of ``format_error``; its detailed route stopped with DRT-1231 and the whole level
+was routed again in a new session (9,233 s in all at 3 threads). The repair on the new
+routes found ``format_error`` short of hold again and put ``hold9252``, an HB4xp67,
+at the ``alloc_fmt[0]`` input once more; the ECO read the paths through it at 20 ps or
+more and took nothing back. One round, 0 markers, 0 slew misses, setup +7.5 ps with scan_en at
+0, hold +7.1 ps at FF. Sign-off's slack check failed: setup -0.6 ps at SS on
+``alloc_fmt[0]`` into ``metadata_word[16]`` (three HB4xp67 cells on it again), the
+only miss of 15,330 endpoints; placement, structure, parasitics, electrical, corners,
+lvs and routing passed, and the run's clocks, ir and drc checks had not ended when
+these records were written. So the take-back serves the variant that release 1.2 and the build of
+b1423d9 got, and not yet the other: the ECO reads a new cell's path about 20 ps better
+than sign-off while the cell is unrouted, and its threshold does not allow for that.
+A fix at that cause (a threshold that counts the unrouted cell's cost, or the repair
+kept off an input's stem ahead of its branches) was not written or tried.
+
+One make signoff from an empty checkout of b1423d9, continued at 6ef4674
+-------------------------------------------------------------------------
+
+``make -j3 SIGNOFF_CORES=4 SIGNOFF_CORES_tru_top=10 signoff`` was started in a fresh
+clone of b1423d9 with an empty build (2026-12-27, 07:37 UTC). Its stage inputs are
+those of f15bd6c with the slew splits of 352a82f in every level's ECO stage.
+
+- ``tru_rbuf``: SIGNOFF PASS, 29 passed.
+- ``tru_drain``: the clock tree stage's database came out byte for byte as release
+  1.2's (the other mirroring variant from the build of f15bd6c). Its ECO stage then
+  gave the figures of the trial on release 1.2's routed drain above, round for round
+  (split of ``net3398`` into four groups, one round, setup +8.0 ps with scan_en at 0,
+  hold +4.3 ps at FF), the trial that sign-off failed at -1.2 ps. The run was stopped
+  at 09:13 UTC, with the drain's sign-off run and the top's routing under way, and
+  neither was read.
+
+Commit 6ef4674 (above) changed only ``flow/eco.tcl``. ``make signoff`` with the same
+arguments then ran on in the same checkout, pulled to 6ef4674, from 09:13 UTC: the
+stage checksums left synthesis to routing of every level as they were and ran the
+ECO stages and what follows them.
+
+- ``tru_rbuf``: the ECO took no cell back (its mending step put 6, then 4, then 0
+  delay cells; one round, 0 markers); SIGNOFF PASS, 29 passed, setup +16.3 ps, hold +6.9 ps.
+- ``tru_drain``: the ECO took back ``hold9100`` (19.3 ps) and followed the trial
+  above round for round at 8 threads: two rounds, 0 markers, 0 slew misses, setup
+  +20.7 ps with scan_en at 0, hold +8.0 ps at FF. SIGNOFF PASS, 29 passed, setup
+  +12.2 ps, hold +8.0 ps, power 22.15 mW.
+- ``tru_top``: the stages from placement on ran again on the new partition views. The
+  placement stage mirrored 8,922 cells (as release 1.2; its database differs from
+  release 1.2's). Routing: 0 markers, setup +16.5 ps, hold -6.5 ps at FF. ECO: two
+  rounds (144 and 29 cells changed), 0 markers in each, hold +4.3 ps and then
+  +6.9 ps at FF, setup +20.7 ps with scan_en at 0. SIGNOFF PASS, 30 passed
+  (``levels`` and ``record`` among them): setup +20.7 ps, hold +6.8 ps, power
+  94.5 mW, wire length 313,370 um.
+
+``make checks`` (run by ``make signoff``) then passed every check: flat setup +5.8 ps
+at SS and flat hold +6.9 ps at FF in ``func`` (``shift``: hold +11.0 ps at SS, +6.9 ps
+at FF), the top's register skew 70.0 ps at SS, flat skew 85.2 ps, tap spread 6.6 ps
+at SS and 5.8 ps at FF, insertion 458.5 ps flat, the drain's hold cells 8.55% and the
+top's 7.44% of cell area, SLVT at most 3.4%, channels 12 um; scan shift and four-state
+reset at every level. ``make signoff`` ended at 12:16 UTC with ``tru_rbuf pass``,
+``tru_drain pass``, ``tru_top pass``, 4 h 39 min after the first start and 3 h 3 min
+after the second. The release bars (``--release``) were not run on this build, and
+``make handoff`` was not run.
+
+This build is not the bar that the closure sets: it started from an empty checkout
+of b1423d9, was stopped, and ran on at 6ef4674. Its synthesis to routing stages ran
+at b1423d9, whose inputs to those stages are the same files as 6ef4674's (the
+stages' checksums confirmed it). The next build from an empty checkout of HEAD (whose
+flow files are those of 6ef4674) is the run that can meet that bar.

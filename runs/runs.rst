@@ -653,3 +653,63 @@ named in the last column give the cause and the fix.
      - 0
      - 
      - Release 1.2, "One make signoff from an empty checkout of f15bd6c"
+   * - ``tru_drain``
+     - 6ef4674
+     - release 1.2's routed drain through the ECO stage that takes back the hold repair's delay cells under the setup margin, outside make (4 threads): ``hold9100`` taken back, an HB1xp67 in front of ``format_error``; two rounds, 0 markers, 0 slew misses; the final stage and 11 sign-off checks (``--only``) passed; ``alloc_fmt[0]`` into ``metadata_word[16]`` +117.7 ps
+     - +12.2 ps
+     - 0 ps
+     - +8.0 ps
+     - 
+     - 0
+     - 5,428.3 um2
+     - Release 1.2, "Why the ECO's hold repair cost that path its setup"
+   * - ``tru_drain``
+     - b1423d9
+     - ``make signoff`` from an empty checkout: the clock tree stage's database byte for byte as release 1.2's; the ECO stage gave the trial's figures that sign-off had failed (setup +8.0 ps with scan_en at 0, hold +4.3 ps); run stopped there
+     - 
+     - 
+     - +4.3 ps
+     - 
+     - 0
+     - 
+     - Release 1.2, "One make signoff from an empty checkout of b1423d9, continued at 6ef4674"
+   * - ``tru_rbuf``
+     - 6ef4674
+     - the same run continued in the same checkout at 6ef4674 (ECO stages on): no cell taken back, one round; SIGNOFF PASS, 29 passed
+     - +16.3 ps
+     - 0 ps
+     - +6.9 ps
+     - 
+     - 0
+     - 1,202.8 um2
+     - Release 1.2, "One make signoff from an empty checkout of b1423d9, continued at 6ef4674"
+   * - ``tru_drain``
+     - 6ef4674
+     - the same run: ``hold9100`` taken back, two rounds, 0 markers, 0 slew misses; SIGNOFF PASS, 29 passed
+     - +12.2 ps
+     - 0 ps
+     - +8.0 ps
+     - 
+     - 0
+     - 5,428.3 um2
+     - Release 1.2, "One make signoff from an empty checkout of b1423d9, continued at 6ef4674"
+   * - ``tru_top``
+     - 6ef4674
+     - the same run: 8,922 cells mirrored at placement; routing 0 markers; ECO two rounds, 0 markers; SIGNOFF PASS, 30 passed; ``make checks`` passed, flat setup +5.8 ps, flat hold +6.9 ps
+     - +20.7 ps
+     - 0 ps
+     - +6.8 ps
+     - 
+     - 0
+     - 2,555.7 um2
+     - Release 1.2, "One make signoff from an empty checkout of b1423d9, continued at 6ef4674"
+   * - ``tru_drain``
+     - 6ef4674
+     - the f15bd6c build's routed drain (the other mirroring variant) through the same ECO stage, outside make (3 threads): two cells taken back, DRT-1231, whole reroute; the repair after it put ``hold9252`` at ``alloc_fmt[0]`` again and took nothing back; one round, 0 markers, 0 slew misses; sign-off ``--only``: slack failed, setup -0.6 ps on ``alloc_fmt[0]`` into ``metadata_word[16]``
+     - -0.6 ps
+     - -0.6 ps
+     - 
+     - 
+     - 0 (whole reroute)
+     - 
+     - Release 1.2, "Why the ECO's hold repair cost that path its setup"
