@@ -705,10 +705,10 @@ named in the last column give the cause and the fix.
      - Release 1.2, "One make signoff from an empty checkout of b1423d9, continued at 6ef4674"
    * - ``tru_drain``
      - 6ef4674
-     - the f15bd6c build's routed drain (the other mirroring variant) through the same ECO stage, outside make (3 threads): two cells taken back, DRT-1231, whole reroute; the repair after it put ``hold9252`` at ``alloc_fmt[0]`` again and took nothing back; one round, 0 markers, 0 slew misses; sign-off ``--only``: slack failed, setup -0.6 ps on ``alloc_fmt[0]`` into ``metadata_word[16]``
+     - the f15bd6c build's routed drain (the other mirroring variant) through the same ECO stage, outside make (3 threads): two cells taken back, DRT-1231, whole reroute; the repair after it put ``hold9252`` at ``alloc_fmt[0]`` again and took nothing back; one round, 0 markers, 0 slew misses; sign-off ``--only`` (11 checks): slack failed, setup -0.6 ps on ``alloc_fmt[0]`` into ``metadata_word[16]``; the other ten passed
      - -0.6 ps
      - -0.6 ps
-     - 
+     - +7.1 ps
      - 
      - 0 (whole reroute)
      - 
