@@ -416,7 +416,14 @@ parasitics, electrical, corners, lvs, routing, clocks, ir, drc) passed, hold +7.
 b1423d9 got, and not yet the other: the ECO reads a new cell's path about 20 ps better
 than sign-off while the cell is unrouted, and its threshold does not allow for that.
 A fix at that cause (a threshold that counts the unrouted cell's cost, or the repair
-kept off an input's stem ahead of its branches) was not written or tried.
+kept off an input's stem ahead of its branches) has not been committed. One trial, in
+a scratch copy of the flow and not in the repository: the reroute session alone, run
+again at 8 threads from that build's ``eco_placed.odb`` with the take-back threshold
+at the setup margin plus 25 ps (45 ps on the drain), logging every new delay cell
+under 80 ps. The ECO read ``hold9252`` at 21.4 ps, where sign-off had read its path
+at -0.6 ps (22.0 ps apart), and took it back; the only other new cell under 80 ps read
+46.7 ps. That trial's routing, final stage and sign-off had not ended when these
+records were written.
 
 One make signoff from an empty checkout of b1423d9, continued at 6ef4674
 -------------------------------------------------------------------------

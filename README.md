@@ -179,7 +179,10 @@ Weaknesses that stay:
   setup"). So HEAD's next build from an empty checkout passes the drain only if it
   gets the variant of release 1.2 and of the build of b1423d9; a fix at the cause
   (a threshold that counts the unrouted cell's cost, or the hold repair kept off an
-  input's stem ahead of its branches) is the next step, before that build.
+  input's stem ahead of its branches) is the next step, before that build. In a
+  scratch trial of the reroute session with the threshold at the margin plus 25 ps,
+  the ECO read `hold9252` at 21.4 ps (sign-off -0.6 ps) and took it back; that
+  trial's sign-off was not run.
 - The slew splits at every level (352a82f) add two to four BUFx4f cells on scan
   enable nets, and with scan_en free the drain's ECO then reads setup at -159.0 ps
   on paths from `scan_en`, which sign-off holds in both modes. They passed every
