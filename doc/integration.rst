@@ -224,9 +224,8 @@ the final database it was written from.
      - 3.0 ns
      - 3.0 ns
 
-Minimum delays are 0 ps. The ``s_axi_*`` ready outputs depend on the valid inputs in
-the same cycle, so the AXI master sees a path through the block of 820 ps in and
-820 ps out.
+Minimum delays are 0 ps. Every ``s_axi_*`` output is driven from registers, and no path
+runs through the block from an AXI input to an AXI output.
 
 Resets
 ======

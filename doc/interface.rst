@@ -463,8 +463,10 @@ The slots of one warp retire, and write their registers, in the order of their
 allocation, and the registers of a slot are written in the order given above. A slot
 is written only when it is complete and every earlier slot of its warp has retired.
 The order between warps is free. Each cycle the unit picks one warp among those whose
-oldest slot is complete and whose next register can use its bank (or needs none),
-round robin, so a warp that stays eligible in every cycle is picked within 16 cycles.
+oldest slot is complete and whose next register can use its bank (or needs none). The
+pick is round robin, starting from the warp after the one picked last (warp 0 first
+after a core reset), so a warp that stays eligible in every cycle is picked within
+16 cycles.
 Two slots of one warp that write the same register number write it in allocation
 order.
 
@@ -475,7 +477,8 @@ Bank busy
 port in cycle t+12. The unit shows a write to bank b in cycle w only if
 ``rf_busy[b]`` was low in cycle w-12. A slot with nothing to write does not look at
 ``rf_busy``. When every bank is free and complete slots are waiting, the unit shows one
-register write in every cycle.
+register write in every cycle, except that the pick of a slot with nothing to write
+takes one cycle without a write.
 
 Error flags and event counters
 ==============================
@@ -511,7 +514,9 @@ are recorded in the ERRORS register whether counting is enabled or not.
        made, because the bank of every such slot's next register is busy
    * - 6
      - CYCLES
-     - ``clk`` cycles outside the core reset
+     - ``clk`` cycles outside the core reset. Two reads differ by exactly the number of
+       ``clk`` cycles between their accepting edges, provided that COUNT_EN stays 1 and
+       no clear or core reset comes between them.
 
 Each event is counted inside the unit a few cycles away from the cycle in which it is
 seen at the ports, up to 16 cycles before or after it. Compare a counter, STATUS or
@@ -602,7 +607,9 @@ Bits not listed read as 0.
      - STATUS
      - RO
      - ``clk``
-     - [6:0] number of free slots, [8] core reset in effect
+     - [6:0] number of free slots, [8] core reset in effect. At the start of a core
+       reset, bit 8 can be set one cycle before the free count reads ``SLOTS`` (a read
+       can return 0x102, for example).
    * - 0x014
      - ERRORS
      - RO
@@ -684,9 +691,9 @@ While the core reset is in effect:
 
 Texel data held in the return buffer is not cleared and is never read after the
 reset. A transfer in the cycles between ``rst_n`` falling and the reset taking effect
-is lost without trace, except that a register write shown on ``rf_wr_*`` in those
-cycles is a valid write of a complete slot. After the reset no write of a slot
-allocated before it is shown.
+is lost without trace, although it may be counted until the reset clears the counters.
+A register write shown on ``rf_wr_*`` in those cycles is still a valid write of a
+complete slot. After the reset no write of a slot allocated before it is shown.
 
 After the reset, a quad offered in the first cycle in which ``alloc_ready`` is high,
 or later, is checked and counted as in `Quad return`_. A quad offered after
@@ -785,11 +792,12 @@ address, and every reset case that a testbench must cover.
    * - quad not expected by its slot
      - dropped, ERRORS bit 2
    * - duplicate of a quad of a slot that has since been released
-     - Dropped with ERRORS bit 3 while the slot is still held, and with bit 1 once it
-       is free. Once the slot has been allocated again, the quad is checked as one of
-       the new owner's and is accepted if that owner expects it and has not received
-       it yet. The unit cannot tell the two apart, so the quad source must never send
-       a quad twice.
+     - A copy offered in cycle g or earlier is dropped with ERRORS bit 3, and one
+       offered from g+1 on with bit 1, g being the cycle of the pick of the slot's last
+       register (see `Release`_). Once the slot has been allocated again, the quad is
+       checked as one of the new owner's and is accepted if that owner expects it and
+       has not received it yet. The unit cannot tell the two apart, so the quad source
+       must never send a quad twice.
    * - two slots of one warp, the later one complete first
      - the later one waits until the earlier one has retired
    * - slot with ``alloc_chmask`` = 0, ``alloc_lanes`` = 0 or ``alloc_fmt`` = 3 at
