@@ -57,7 +57,9 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=pick_rate",
+      "+test=pick_bound"
     ],
     "instance": "dut.u_drain"
   },

@@ -15,7 +15,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=order", "+test=convert", "+test=errors", "+test=banks",
-                 "+test=backpressure", "+test=axi", "+test=reset_core", "+test=reset_axi", "+test=reset_both"]
+                 "+test=backpressure", "+test=axi", "+test=reset_core", "+test=reset_axi", "+test=reset_both",
+                 "+test=pick_rate", "+test=pick_bound"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tru_model.sv",

@@ -124,7 +124,7 @@ module tru_tb;
     $display("tru_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload", "order", "convert", "errors", "banks", "backpressure", "axi", "reset_core", "reset_axi",
-      "reset_both": ;
+      "reset_both", "pick_rate", "pick_bound": ;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -217,6 +217,22 @@ module tru_tb;
     wait (started);
     if (test_name == "reset_both") begin
       test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "pick_rate") begin
+      test_pick_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "pick_bound") begin
+      test_pick_bound();
       finish_run();
     end
   end

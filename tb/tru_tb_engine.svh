@@ -81,6 +81,27 @@
   longint write_window_count = 0;
   longint dropped_maybe = 0;
 
+  // Pick timing at the ports: a register picked in g is shown in g+11, a warp eligible in every cycle is
+  // picked within 16 cycles, and a slot is eligible from its last quad plus 5, or from its allocation
+  // plus 2 when it has nothing to write.
+  localparam int PICK_TO_WRITE = 11;
+  localparam int PICK_BOUND = 16;
+  localparam int QUAD_TO_PICK = 5;
+  localparam int EMPTY_TO_PICK = 2;
+  localparam int WATCH_PRINTS = 12;
+
+  // pick monitor, from the ports alone and PICK_TO_WRITE cycles behind them
+  bit watch_on = 0;
+  longint watch_start = 0;
+  tru_request watch_queue [WARPS][$];
+  longint watch_alloc [int];
+  int watch_picked [int];
+  bit watch_unsure [WARPS];
+  longint watch_since [WARPS];
+  longint watch_failures = 0;
+  longint watch_judged = 0;
+  longint watch_open_cycles = 0;
+
   // AXI state seen by the monitor
   int axi_phase = 0;
   longint axi_reset_assert = 0;
@@ -114,13 +135,220 @@
     end
   endfunction
 
+  // Count the pick monitor's failures apart and print only the first few, so that a run of them leaves
+  // the other checks their lines.
+  function automatic void watch_fail(string message);
+    watch_failures++;
+    if (watch_failures <= WATCH_PRINTS)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    else if (watch_failures == WATCH_PRINTS + 1)
+      $display("BENCH FAIL further pick monitor failures are counted, not printed");
+  endfunction
+
+  // forget every slot, for a start with an idle unit
+  function automatic void watch_clear();
+    for (int warp = 0; warp < WARPS; warp++) begin
+      watch_queue[warp].delete();
+      watch_unsure[warp] = 0;
+      watch_since[warp] = -1;
+    end
+    watch_alloc.delete();
+    watch_picked.delete();
+  endfunction
+
+  // Switch the monitor on only while the unit is idle, because it knows no slot allocated before.
+  function automatic void watch_begin();
+    watch_clear();
+    watch_on = 1;
+    watch_start = cycle + 1;
+  endfunction
+
+  function automatic void watch_end();
+    watch_on = 0;
+    watch_clear();
+  endfunction
+
+  function automatic void watch_allocate(tru_request request);
+    watch_queue[request.warp].push_back(request);
+    watch_alloc[request.id] = cycle;
+    watch_picked[request.id] = 0;
+  endfunction
+
+  function automatic void watch_pop(int warp);
+    tru_request head;
+
+    head = watch_queue[warp].pop_front();
+    watch_alloc.delete(head.id);
+    watch_picked.delete(head.id);
+  endfunction
+
+  // the warp's oldest slot is complete in cycle pick, and its next register's bank free or not needed
+  function automatic bit watch_ready(int warp, longint pick);
+    tru_request head;
+    int bank;
+
+    if (watch_queue[warp].size() == 0)
+      return 0;
+    head = watch_queue[warp][0];
+    if (head.expected == 8'h00) begin
+      if (pick < watch_alloc[head.id] + EMPTY_TO_PICK)
+        return 0;
+    end else if (!head.complete() || pick < head.last_quad_cycle + QUAD_TO_PICK) begin
+      return 0;
+    end
+    if (head.registers() == 0)
+      return 1;
+    bank = int'(head.register_number(watch_picked[head.id]) & 8'h03);
+    return !busy_history[(pick - 1) % 64][bank];
+  endfunction
+
+  // why the warp could not be picked in cycle pick
+  function automatic string watch_reason(int warp, longint pick);
+    tru_request head;
+
+    if (watch_queue[warp].size() == 0)
+      return "the warp had no slot";
+    head = watch_queue[warp][0];
+    if (head.registers() == 0)
+      return $sformatf("its oldest slot %0d, with nothing to write, had not retired", head.slot);
+    if (!head.complete() || pick < head.last_quad_cycle + QUAD_TO_PICK)
+      return $sformatf("its oldest slot %0d was not complete (last quad in cycle %0d)", head.slot,
+                       head.last_quad_cycle);
+    return $sformatf("the bank of its next register was busy in cycle %0d", pick - 1);
+  endfunction
+
+  // one pick taken from the warp's oldest slot
+  function automatic void watch_take(int warp);
+    tru_request head;
+
+    head = watch_queue[warp][0];
+    watch_picked[head.id]++;
+    if (watch_picked[head.id] >= head.registers())
+      watch_pop(warp);
+  endfunction
+
+  function automatic string warp_list(bit member [WARPS]);
+    string text;
+
+    text = "";
+    for (int warp = 0; warp < WARPS; warp++)
+      if (member[warp])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", warp)};
+    return text;
+  endfunction
+
+  // Judge the pick made 11 cycles ago from the write shown now. A cycle without a write can only have
+  // retired a slot with nothing to write. When two such slots could have been picked, their warps are
+  // left unjudged until a write of theirs or an idle unit shows their state again.
+  function automatic void watch_picks();
+    longint pick;
+    int writer;
+    bit ready [WARPS];
+    bit sure [WARPS];
+    bit candidate [WARPS];
+    int candidates;
+    int picked;
+    bit any_ready;
+
+    pick = cycle - PICK_TO_WRITE;
+    if (pick < watch_start)
+      return;
+    for (int warp = 0; warp < WARPS; warp++) begin
+      ready[warp] = watch_ready(warp, pick);
+      sure[warp] = ready[warp] && !watch_unsure[warp];
+    end
+    writer = rf_wr_valid ? int'(rf_wr_warp) : -1;
+    picked = -1;
+
+    // a write shows the pick of its warp's next register
+    if (writer >= 0) begin
+      if (watch_unsure[writer]) begin
+        while (watch_queue[writer].size() > 0 && watch_queue[writer][0].registers() == 0)
+          watch_pop(writer);
+        watch_unsure[writer] = 0;
+        ready[writer] = watch_ready(writer, pick);
+        sure[writer] = ready[writer];
+      end
+      if (watch_queue[writer].size() == 0 || watch_queue[writer][0].registers() == 0 || !ready[writer]) begin
+        watch_fail($sformatf("pick monitor: register %0d of warp %0d shown in cycle %0d, but in its pick cycle %0d %s",
+                             rf_wr_reg, writer, cycle, pick, watch_reason(writer, pick)));
+      end else begin
+        watch_take(writer);
+        picked = writer;
+      end
+    end
+
+    // without a write, the pick can only have retired a slot with nothing to write
+    if (writer < 0) begin
+      candidates = 0;
+      any_ready = 0;
+      for (int warp = 0; warp < WARPS; warp++) begin
+        candidate[warp] = 0;
+        if (ready[warp])
+          candidate[warp] = watch_queue[warp][0].registers() == 0;
+        if (candidate[warp])
+          candidates++;
+        if (sure[warp])
+          any_ready = 1;
+      end
+      if (candidates == 0 && any_ready)
+        watch_fail($sformatf("pick monitor: no pick in cycle %0d (no write in %0d) while warps %s were eligible", pick,
+                             cycle, warp_list(sure)));
+      if (candidates == 1) begin
+        for (int warp = 0; warp < WARPS; warp++)
+          if (candidate[warp] && !watch_unsure[warp]) begin
+            watch_take(warp);
+            picked = warp;
+          end
+      end
+      if (candidates > 1 || (candidates == 1 && picked < 0)) begin
+        for (int warp = 0; warp < WARPS; warp++)
+          if (candidate[warp])
+            watch_unsure[warp] = 1;
+      end
+    end
+
+    // round-robin bound for every warp whose state is known
+    for (int warp = 0; warp < WARPS; warp++) begin
+      if (!sure[warp] || watch_unsure[warp] || warp == picked) begin
+        watch_since[warp] = -1;
+        continue;
+      end
+      if (watch_since[warp] < 0)
+        watch_since[warp] = pick;
+      if (pick - watch_since[warp] + 1 >= PICK_BOUND) begin
+        watch_fail($sformatf("pick monitor: warp %0d eligible in every cycle from %0d to %0d and not picked", warp,
+                             watch_since[warp], pick));
+        watch_since[warp] = -1;
+      end
+    end
+
+    watch_judged++;
+    for (int warp = 0; warp < WARPS; warp++)
+      if (watch_unsure[warp]) begin
+        watch_open_cycles++;
+        break;
+      end
+  endfunction
+
+  // an idle unit has retired every complete slot
+  function automatic void watch_settle();
+    for (int warp = 0; warp < WARPS; warp++) begin
+      while (watch_queue[warp].size() > 0 && watch_queue[warp][0].complete())
+        watch_pop(warp);
+      watch_unsure[warp] = 0;
+      watch_since[warp] = -1;
+    end
+  endfunction
+
   // end the run with its verdict
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
-    if (failures == 0 && model.failures == 0)
+    if (failures == 0 && model.failures == 0 && watch_failures == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d bench and %0d model failures", failures, model.failures);
+      $display("BENCH FAIL %0d bench, %0d pick monitor and %0d model failures", failures, watch_failures,
+               model.failures);
     $finish;
   endtask
 
@@ -398,6 +626,8 @@
         last_request = model.allocate(int'(alloc_slot), int'(alloc_warp), alloc_dst, alloc_chmask, int'(alloc_fmt),
                                       alloc_lanes, cycle);
       end
+      if (watch_on && last_request != null)
+        watch_allocate(last_request);
     end
 
     // quad
@@ -420,6 +650,9 @@
     // a write still owed when rst_n falls may be lost with the reset
     if (core_phase == 0)
       model.tick(cycle);
+
+    if (watch_on && core_phase == 0)
+      watch_picks();
   endtask
 
   // keep the slot state's release times
@@ -787,6 +1020,8 @@
     end
     wait_cycles(40);
     model.settle();
+    if (watch_on)
+      watch_settle();
   endtask
 
   // counters, flags and status against the model while the unit is idle
@@ -872,6 +1107,7 @@
     rst_n = 1'b0;
     core_phase = 1;
     reset_assert_cycle = cycle;
+    watch_end();
     $display("[%0d] rst_n asserted for %0d cycles", cycle, length);
     repeat (length) @(core_drive_event);
     #(period_ns * offset);
@@ -918,6 +1154,7 @@
   task automatic start_unit();
     rst_n = 1'b0;
     arst_n = 1'b0;
+    watch_end();
     power_up = 1;
     core_phase = 1;
     axi_phase = 1;

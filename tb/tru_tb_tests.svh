@@ -125,6 +125,7 @@
 
     max_cycles = 9000;
     start_unit();
+    watch_begin();
 
     // mixed traffic with AXI polling
     $display("[%0d] workload: mixed traffic", cycle);
@@ -426,6 +427,7 @@
 
     max_cycles = 24000;
     start_unit();
+    watch_begin();
 
     // many warps, quads in random order
     $display("[%0d] order: many warps", cycle);
@@ -557,6 +559,7 @@
                       fp32_to_bf16(tru_stimulus::corner_values[index]), bf16_expected[index]));
     end
     start_unit();
+    watch_begin();
 
     // every format and channel mask on corner inputs
     $display("[%0d] convert: every format and channel mask", cycle);
@@ -598,6 +601,7 @@
 
     max_cycles = 9000;
     start_unit();
+    watch_begin();
 
     // quad for a slot never allocated
     $display("[%0d] errors: quad for a free slot", cycle);
@@ -713,6 +717,7 @@
 
     max_cycles = 12000;
     start_unit();
+    watch_begin();
 
     // random bank use
     $display("[%0d] banks: random busy banks", cycle);
@@ -785,6 +790,7 @@
 
     max_cycles = 9000;
     start_unit();
+    watch_begin();
 
     // fill every slot
     $display("[%0d] backpressure: allocate every slot", cycle);
@@ -860,6 +866,7 @@
 
     max_cycles = 9000;
     start_unit();
+    watch_begin();
 
     // every address at its reset value, as the model reads it (CYCLES moves and is checked below)
     $display("[%0d] axi: register map", cycle);
@@ -1131,6 +1138,7 @@
 
     max_cycles = 16000;
     start_unit();
+    watch_begin();
 
     // resets in random traffic, each with an access in its first cycle
     for (int iteration = 0; iteration < 4; iteration++) begin
@@ -1225,6 +1233,7 @@
 
     max_cycles = 16000;
     start_unit();
+    watch_begin();
     fork
       forever begin
         @(axi_sample_event);
@@ -1354,6 +1363,7 @@
 
     max_cycles = 12000;
     start_unit();
+    watch_begin();
 
     for (int iteration = 0; iteration < 5; iteration++) begin
       $display("[%0d] reset_both: traffic, then both resets (iteration %0d)", cycle, iteration);
@@ -1389,4 +1399,294 @@
       wait_idle("reset_both");
       check_idle_state("reset_both");
     end
+  endtask
+
+  // Slots of one warp complete while every bank is busy, and every bank is free from cycle z on. A write
+  // in cycle w needs rf_busy low in w-12, so the writes must fill z+12 onward without a gap.
+  task automatic check_burst(input int warp, input int count, input logic [3:0] chmask);
+    longint free_cycle;
+    longint writes_before;
+    longint seen [$];
+    int total;
+    bit in_order;
+    string text;
+
+    busy_mode = 2;
+    busy_value = 4'hF;
+    writes_before = writes_seen;
+    for (int index = 0; index < count; index++)
+      alloc_queue.push_back(make_item(warp, 8'($urandom), chmask, FMT_FP32, 32'h0000000F, 0, 0));
+    wait_allocated("pick_rate burst");
+    while (pool_request.size() > 0)
+      wait_cycles(1);
+    wait_cycles(30);
+    check(writes_seen == writes_before, "pick_rate: register written while every bank was busy");
+
+    // free every bank from the next cycle on
+    busy_value = 4'h0;
+    free_cycle = cycle + 1;
+    total = count * $countones(chmask);
+    while (seen.size() < total && cycle < free_cycle + 4 * total + 60) begin
+      wait_cycles(1);
+      if (rf_wr_valid && int'(rf_wr_warp) == warp)
+        seen.push_back(cycle - free_cycle);
+    end
+    check(busy_history[free_cycle % 64] == 4'h0 && busy_history[(free_cycle - 1) % 64] == 4'hF,
+          $sformatf("pick_rate: rf_busy not freed in cycle %0d as planned", free_cycle));
+
+    // compare with one write per cycle from z+12
+    in_order = seen.size() == total;
+    text = "";
+    foreach (seen[index]) begin
+      if (seen[index] != PICK_TO_WRITE + 1 + index)
+        in_order = 0;
+      text = {text, index == 0 ? "" : " ", $sformatf("z+%0d", seen[index])};
+    end
+    $display("[%0d] pick_rate: warp %0d, %0d FP32 slots with alloc_chmask %b, rf_busy 0 from z = %0d, writes in %s",
+             cycle, warp, count, chmask, free_cycle, text);
+    check(in_order, $sformatf("pick_rate: warp %0d, %0d writes in %0d cycles (%s), %0d writes in z+12 to z+%0d expected",
+                              warp, seen.size(), seen.size() > 0 ? seen[$] - seen[0] + 1 : 0, text, total,
+                              PICK_TO_WRITE + total));
+    wait_idle("pick_rate burst");
+  endtask
+
+  // One slot of the warp is allocated in each cycle with its quad in the same cycle and every bank free.
+  // Each slot is eligible five cycles after its allocation, so write k must come in A+16+k.
+  task automatic check_stream(input int warp, input int count);
+    longint first_cycle;
+    longint seen [$];
+    int gaps;
+    bit in_order;
+
+    busy_mode = 0;
+    alloc_manual = 1;
+    quad_manual = 1;
+    first_cycle = -1;
+    fork
+      begin
+        for (int index = 0; index < count; index++) begin
+          @(core_drive_event);
+          check(alloc_ready, $sformatf("pick_rate: no slot offered to stream slot %0d", index));
+          if (index == 0)
+            first_cycle = cycle;
+          alloc_valid = 1'b1;
+          alloc_warp = 4'(warp);
+          alloc_dst = 8'($urandom);
+          alloc_chmask = 4'h1 << $urandom_range(3);
+          alloc_fmt = 2'd0;
+          alloc_lanes = 32'h0000000F;
+          qr_valid = 1'b1;
+          qr_slot = alloc_slot;
+          qr_quad = 3'd0;
+          qr_data = tru_stimulus::random_quad();
+        end
+        @(core_drive_event);
+        alloc_valid = 1'b0;
+        qr_valid = 1'b0;
+        alloc_manual = 0;
+        quad_manual = 0;
+      end
+      begin
+        wait_cycles(1);
+        while (seen.size() < count && cycle < first_cycle + 4 * count + 60) begin
+          if (rf_wr_valid && int'(rf_wr_warp) == warp)
+            seen.push_back(cycle);
+          wait_cycles(1);
+        end
+      end
+    join
+
+    // compare with one write per cycle from A+16
+    in_order = seen.size() == count;
+    gaps = 0;
+    foreach (seen[index]) begin
+      if (seen[index] != first_cycle + QUAD_TO_WRITE + index)
+        in_order = 0;
+      if (index > 0 && seen[index] != seen[index - 1] + 1)
+        gaps++;
+    end
+    $display("[%0d] pick_rate: stream of %0d slots of warp %0d from A = %0d, %0d writes from A+%0d to A+%0d, %0.2f writes per cycle",
+             cycle, count, warp, first_cycle, seen.size(), seen.size() > 0 ? seen[0] - first_cycle : 0,
+             seen.size() > 0 ? seen[$] - first_cycle : 0,
+             seen.size() > 0 ? real'(seen.size()) / real'(seen[$] - seen[0] + 1) : 0.0);
+    check(in_order, $sformatf("pick_rate: stream of %0d slots of warp %0d from A = %0d, %0d writes in A+%0d to A+%0d with %0d gaps, one write per cycle in A+%0d to A+%0d expected",
+                              count, warp, first_cycle, seen.size(), seen.size() > 0 ? seen[0] - first_cycle : 0,
+                              seen.size() > 0 ? seen[$] - first_cycle : 0, gaps, QUAD_TO_WRITE,
+                              QUAD_TO_WRITE + count - 1));
+    wait_idle("pick_rate stream");
+  endtask
+
+  task automatic watch_summary(input string what);
+    $display("[%0d] %s: pick monitor judged %0d pick cycles, %0d of them with a warp left open, %0d failures", cycle,
+             what, watch_judged, watch_open_cycles, watch_failures);
+  endtask
+
+  task automatic test_pick_rate();
+    max_cycles = 3000;
+    start_unit();
+    watch_begin();
+    quad_permille = 1000;
+    watch_begin();
+
+    $display("[%0d] pick_rate: eight one-register slots of warp 5 behind busy banks", cycle);
+    check_burst(5, 8, 4'h1);
+    $display("[%0d] pick_rate: eight two-register slots of warp 12 behind busy banks", cycle);
+    check_burst(12, 8, 4'h3);
+    $display("[%0d] pick_rate: a stream of one-register slots of warp 9", cycle);
+    check_stream(9, 48);
+
+    watch_summary("pick_rate");
+    check_idle_state("pick_rate");
+    watch_end();
+  endtask
+
+  // a slot picked in g is free from g+4 and offered on alloc_slot from g+5
+  localparam int PICK_TO_OFFER = 5;
+
+  // W is the one warp without slots. Fifteen warps keep the pick busy with complete four-register slots,
+  // slot 0 returns once its held quad arrives, and then goes to W with W's quad in the same cycle t.
+  task automatic check_bound_trial(input bit nothing_to_write, output int late);
+    int idle_warp;
+    int busy_warps [$];
+    tru_request blocker;
+    longint start;
+    longint alloc_cycle;
+    longint seen;
+    longint pick;
+    int earliest;
+    string shown;
+
+    idle_warp = $urandom_range(WARPS - 1);
+    for (int warp = 0; warp < WARPS; warp++)
+      if (warp != idle_warp)
+        busy_warps.push_back(warp);
+    busy_warps.shuffle();
+
+    // every slot to the fifteen warps in turn, the quads of slot 0 and of slots 46 and up held back
+    busy_mode = 2;
+    busy_value = 4'hF;
+    for (int slot = 0; slot < SLOTS; slot++)
+      alloc_queue.push_back(make_item(busy_warps[slot % 15], 8'($urandom), slot == 0 ? 4'h1 : 4'hF, FMT_FP32,
+                                      32'h0000000F, 0, slot == 0 || slot >= 46));
+    wait_allocated("pick_bound set-up");
+    blocker = model.owner[0];
+    check(blocker != null && blocker.warp == busy_warps[0], "pick_bound: slot 0 not taken by the first request");
+    while (pool_request.size() > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    // free the banks, then return the quad of slot 0
+    busy_value = 4'h0;
+    wait_cycles($urandom_range(2, 30));
+    release_held(blocker);
+    while (pool_request.size() > 0)
+      wait_cycles(1);
+
+    // allocate slot 0 to W in the cycle in which it is offered again
+    alloc_manual = 1;
+    quad_manual = 1;
+    start = cycle;
+    do begin
+      @(core_drive_event);
+      alloc_valid = 1'b0;
+      qr_valid = 1'b0;
+    end while (!(alloc_ready && alloc_slot == 6'd0) && cycle - start < 200);
+    check(alloc_ready && alloc_slot == 6'd0, "pick_bound: slot 0 not offered again");
+    alloc_cycle = cycle;
+    alloc_valid = 1'b1;
+    alloc_warp = 4'(idle_warp);
+    alloc_dst = 8'($urandom);
+    alloc_chmask = 4'h1;
+    alloc_fmt = 2'd0;
+    alloc_lanes = nothing_to_write ? 32'h0 : 32'h0000000F;
+    qr_valid = !nothing_to_write;
+    qr_slot = 6'd0;
+    qr_quad = 3'd0;
+    qr_data = tru_stimulus::random_quad();
+    @(core_drive_event);
+    alloc_valid = 1'b0;
+    qr_valid = 1'b0;
+    alloc_manual = 0;
+    quad_manual = 0;
+
+    // W's write shows the pick 11 cycles later, an empty slot's release 5 cycles later on alloc_slot
+    seen = -1;
+    while (seen < 0 && cycle < alloc_cycle + 100) begin
+      wait_cycles(1);
+      if (!nothing_to_write && rf_wr_valid && int'(rf_wr_warp) == idle_warp)
+        seen = cycle;
+      if (nothing_to_write && alloc_ready && alloc_slot == 6'd0)
+        seen = cycle;
+    end
+    if (nothing_to_write) begin
+      earliest = EMPTY_TO_PICK;
+      pick = seen - PICK_TO_OFFER;
+      shown = $sformatf("offered again in t+%0d", seen - alloc_cycle);
+    end else begin
+      earliest = QUAD_TO_PICK;
+      pick = seen - PICK_TO_WRITE;
+      shown = $sformatf("written in t+%0d", seen - alloc_cycle);
+    end
+    late = int'(pick - alloc_cycle) - earliest;
+    if (seen < 0) begin
+      late = 100;
+      shown = "not seen within 100 cycles";
+    end
+    check(late >= 0 && late < PICK_BOUND,
+          $sformatf("pick_bound: slot 0 of warp %0d allocated in t = %0d, %s, so picked in t+%0d, pick in t+%0d to t+%0d expected",
+                    idle_warp, alloc_cycle, shown, pick - alloc_cycle, earliest, earliest + PICK_BOUND - 1));
+    release_held(null);
+    wait_idle("pick_bound trial");
+  endtask
+
+  task automatic test_pick_bound();
+    int trials [2] = '{200, 100};
+    int late;
+    int worst;
+    int over;
+
+    max_cycles = 200000;
+    start_unit();
+    watch_begin();
+    quad_permille = 1000;
+    watch_begin();
+
+    // W's slot among fifteen busy warps, with a register and with nothing to write
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0)
+        $display("[%0d] pick_bound: %0d trials, the empty warp's slot with one register", cycle, trials[kind]);
+      else
+        $display("[%0d] pick_bound: %0d trials, the empty warp's slot with nothing to write", cycle, trials[kind]);
+      worst = 0;
+      over = 0;
+      for (int trial = 0; trial < trials[kind]; trial++) begin
+        check_bound_trial(kind == 1, late);
+        if (late > worst)
+          worst = late;
+        if (late >= PICK_BOUND)
+          over++;
+        if (trial % 50 == 49)
+          $display("[%0d] pick_bound: %0d trials, picked up to %0d cycles after becoming eligible (15 allowed), %0d too late",
+                   cycle, trial + 1, worst, over);
+      end
+    end
+    watch_summary("pick_bound trials");
+
+    // random traffic of four warps and of sixteen, judged by the monitor alone
+    $display("[%0d] pick_bound: random traffic of four warps", cycle);
+    busy_mode = 1;
+    busy_permille = 100;
+    alloc_gap_permille = 300;
+    queue_random(150, 4, 80, 0);
+    wait_idle("pick_bound four warps");
+    $display("[%0d] pick_bound: random traffic of sixteen warps", cycle);
+    busy_mode = 1;
+    busy_permille = 100;
+    queue_random(150, 16, 80, 10);
+    wait_idle("pick_bound sixteen warps");
+    alloc_gap_permille = 0;
+
+    watch_summary("pick_bound");
+    check_idle_state("pick_bound");
+    watch_end();
   endtask
