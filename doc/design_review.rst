@@ -8,7 +8,9 @@ the plan was corrected for every one. The rows R1 to R10 come from the first rev
 The rows S1 to S5 come from a second review of the corrected plan. The rows A1 to A4
 come from a review of the change that added the accept station beside the drain and
 moved the slot range check into the top, given the requirements, the specification
-and the change alone. The
+and the change alone. The rows H1 to H8 come from a review of the change that lets the
+pick issue the refill read and gives each warp's head buffer a second push source,
+given the requirements, the specification and the interface alone. The
 *Cobaltite-TRU specification* and the *Cobaltite-TRU interface* describe the design as
 fixed.
 
@@ -214,3 +216,61 @@ have not been run.
      - The derivation counts the synchronizer, the fan-out register, one edge and the
        grant pipeline, 15 of the 16 cycles.
      - testbench runs test=reset_core and test=reset_both
+   * - H1
+     - A warp holds two entries and a queued slot, and a new slot arrives while the pick
+       pops the warp. If the one-cycle-late load applied here too, the fill of the
+       queued slot and the new slot would both land in the next cycle.
+     - medium
+     - The late load applies only when the warp's list is empty. Otherwise the slot is
+       appended.
+     - head-buffer model (no push into a full buffer); testbench runs test=pick_rate and
+       test=pick_bound
+   * - H2
+     - A warp's tail register keeps an old slot while later slots bypass the list. An
+       append would then write the link of a slot that another warp now owns.
+     - high
+     - An append to an empty list sets the head and the tail and writes no link. Only
+       an append to a list that holds a slot writes the old tail's link. While a list
+       is empty, its head and tail are not read.
+     - head-buffer model; testbench run test=order
+   * - H3
+     - The list head could be read from the next-slot table in a cycle before the
+       link of the slot read is written, and a later fill could read an old link.
+     - high
+     - Every read of a next slot is made in the fill cycle and takes the link register
+       when that link is written in the same cycle.
+     - head-buffer model (link from the link register covered)
+   * - H4
+     - "At most one entry" and "full" could be read without the entry in flight. A
+       slot appended then leaves a warp with a queued slot and one entry.
+     - low
+     - Both terms count the entry that lands at the end of the cycle.
+     - head-buffer model (two entries with a queued slot)
+   * - H5
+     - A new slot loaded one cycle late could take its fields from the macro in the
+       cycle in which they are written.
+     - medium
+     - The slot is copied from the allocation register, and the macro is never read for
+       it.
+     - head-buffer model (late load covered)
+   * - H6
+     - The completion bit that such a late load reads was not given a cycle, so a slot
+       could take its previous owner's bit.
+     - medium
+     - The completion bit is written at the end of the allocation register's cycle,
+       with the metadata.
+     - testbench run test=pick_bound (slots with nothing to write)
+   * - H7
+     - The path from the pick to the macro's read address had no budget in the plan.
+     - medium
+     - The specification names it as the drain's longest functional path, and the
+       drain's sign-off run times it.
+     - drain sign-off, setup at SS (see the run records)
+   * - H8
+     - The interface did not say from which cycle a slot counts as complete for the
+       pick, so the 16-cycle bound and the one-write-per-cycle rule could not be
+       checked from it.
+     - low
+     - "Order" gives a+5 after the last quad, t+2 for a slot with no active lane, and
+       the write in g+11.
+     - the bench's pick monitor, on in every run

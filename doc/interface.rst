@@ -466,7 +466,11 @@ The order between warps is free. Each cycle the unit picks one warp among those 
 oldest slot is complete and whose next register can use its bank (or needs none). The
 pick is round robin, starting from the warp after the one picked last (warp 0 first
 after a core reset), so a warp that stays eligible in every cycle is picked within
-16 cycles.
+16 cycles. A slot counts as complete for the pick from cycle a+5 when its last
+expected quad is on the port in cycle a, and from cycle t+2 when it has no active
+lane, t being the cycle in which its allocation is accepted. A slot retires with the
+pick of its last register, so the next slot of its warp can be picked in the cycle
+after. A register picked in cycle g is shown on ``rf_wr_*`` in cycle g+11.
 Two slots of one warp that write the same register number write it in allocation
 order.
 

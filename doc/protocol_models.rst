@@ -11,7 +11,8 @@ model follows the drain as the *Cobaltite-TRU specification* describes it, cycle
 cycle, with its tables, its quad write and commit path and its grant pipeline, and
 checks that the stage counts keep the same rules. The head-buffer model follows the
 drain RTL as written (``tru_drain``, ``tru_drain_warp`` and ``tru_drain_arbiter``): its
-per-warp order lists, head buffers, bypass, refill sequence and link forwarding.
+per-warp order lists, head buffers, bypass and late bypass, the refill read that the
+pick issues, and link forwarding.
 
 The models are in ``model/murphi`` and are checked with Rumur, a Murphi model checker
 that generates a multi-threaded C verifier (Debian package ``rumur``).
@@ -28,7 +29,8 @@ The makefile translates each model with ``rumur``, compiles the verifier with
 leaves a cover point unreached, or runs longer than 300 s. Everything it generates goes
 to ``build/model/murphi``. If ``rumur`` is missing, the run fails, and
 ``make -C model/murphi tools`` installs it with ``apt-get``. The models are not part
-of CI, because the pipeline and head-buffer models need more than two minutes each.
+of CI, because the pipeline model needs more than two minutes and the head-buffer
+model more than one.
 
 You check that the models can fail with::
 
@@ -56,9 +58,10 @@ section.
    * - slots
      - 3
      - One warp can hold three slots, so its two-entry head buffer is full and the third
-       slot must come through a refill read of the metadata memory. With two warps, the
-       lowest-free rule hands a released slot to the other warp while slots of the first
-       are still held.
+       slot must come through a refill read of the metadata memory, or through a late
+       bypass when it is allocated in the cycle in which the full buffer pops. With two
+       warps, the lowest-free rule hands a released slot to the other warp while slots
+       of the first are still held.
    * - warps
      - 2
      - The pick has a choice, one warp can pass another whose bank is busy, and order is
@@ -180,10 +183,17 @@ The model contains:
   of one address on the same edge return the old data,
 * the per-warp order lists: next-slot table, tail, slot count and fetch pointer (the
   first queued slot that is not yet in the head buffer),
-* the two-entry head buffer of each warp with its register counter, refilled from the
-  metadata memory, and bypassed on allocation to a warp with no slot queued,
-* the round-robin pick in one cycle, and the refill read port given to the first warp
-  from the pick pointer that needs a refill,
+* the two-entry head buffer of each warp with its register counter and the fill stage
+  in front of it,
+* the round-robin pick in one cycle. A pick that pops a warp with a queued slot also
+  issues the refill read of that slot in the same cycle, and the entry lands in the
+  head buffer at the end of the next cycle,
+* the placement of a new slot in t+1, from the state of its warp at the start of that
+  cycle. The slot is bypassed into the head buffer when the warp has no slot queued,
+  the buffer holds at most one entry and no fill lands in that warp. If the buffer is
+  full instead (two entries, or one entry and a fill landing) and the pick pops the
+  warp in the same cycle, the slot takes the late bypass and is pushed one cycle later
+  through the fill stage. Otherwise it is linked behind the warp's tail,
 * the quad write path and the commit path, checked in a+3 and written at the end of
   a+5,
 * the grant pipeline from the pick in g to the read edge at the end of g+3, and the
@@ -205,8 +215,12 @@ also:
 * a slot is never free while a read of it is pending, and is never allocated while a
   read of it or a committed quad write to it is pending, so a slot freed and
   allocated again is never read by its old owner's grants,
-* no refill reads metadata that has not been written, and a refill never lands in a
-  full head buffer,
+* no refill reads metadata that has not been written, a refill and a late bypass
+  never need the fill stage in the same cycle, and neither a fill nor a bypass lands
+  in a full head buffer,
+* a warp with a queued slot holds two entries, counting a fill in flight,
+* the oldest slot of a warp, once it is complete as the pick sees it, is in the first
+  head-buffer entry, so the warp is eligible whenever its bank is free,
 * a pick takes only a held slot, one whose allocated bit is still in the register
   behind the allocation register included, and no allocated bit is set in the cycle
   of the slot's release,
@@ -227,7 +241,10 @@ the testbench must cover them:
 * the 12-cycle look-ahead of ``rf_busy``, which is folded into the pick outcome, and
   the grant stages after the read edge, which are in order with a fixed latency, so
   order and data are checked at the read edge,
-* any refill arbitration other than the one above, 16 warps, 64 slots and 4 banks,
+* refills of one warp in two consecutive cycles, a bypass in the cycle of another
+  warp's fill and an allocation linked while the refill takes the warp's last queued
+  slot. These need four slots and are checked in the head-buffer model,
+* 16 warps, 64 slots and 4 banks,
 * the AXI4-Lite registers, counters, error flags and the core reset.
 
 Head-buffer model
@@ -239,21 +256,26 @@ updated from that copy, as in ``tru_drain``, ``tru_drain_warp`` and
 ``tru_drain_arbiter``. The RTL differs from the drain of the pipeline model in these
 points, and the model contains each of them:
 
-* A new slot is bypassed into the head buffer when the warp has nothing queued in its
-  list and the buffer has room, so it can land in the second entry as well as the
-  first.
-* The bypass and the refill share one push source. A bypass is held back while any
-  warp loads a refill, or while the warp's buffer is full, and the slot is appended to
-  the list instead.
-* A refill is a request, a fetch and a fill in three consecutive cycles. A warp asks
-  while its list holds a slot and its buffer, counting a read in flight, has room. The
-  fetch reads the metadata word and the list head's next slot and takes the slot off
-  the list. The fill loads the entry.
+* A refill read has no arbiter. The pick that pops a warp whose list holds a queued
+  slot addresses the metadata memory in the same cycle (``refill_any``,
+  ``refill_slot``), and the entry lands at the end of the next cycle through the fill
+  stage (``fill_valid``, ``fill_slot``). The list head register advances in the fill
+  cycle, so while a warp's refill is in the fill stage its list starts at the next slot
+  of that refill (``head_now``). A warp that pops again in that cycle refills that next
+  slot, so one warp can refill, and be picked, in every cycle.
+* Each warp takes its push either from the fill stage or from the allocation register.
+  A new slot is bypassed into the head buffer, into either entry, when the warp has
+  nothing queued, the buffer holds at most one entry and no fill lands in that warp.
+  When the buffer is full instead (two entries, or one entry and a fill landing) and
+  the pick pops the warp in the same cycle, the slot takes the late bypass
+  (``late_bypass``, ``fill_late``): it is registered and pushed one cycle later
+  through the fill stage. Otherwise the slot is appended to the list.
 * The next-slot link is written one cycle after the allocation, from a link register,
-  and a fetch in that cycle takes the next slot from the register.
+  and a fill in that cycle takes the next slot from the register.
 * A completion reaches the head buffers one cycle after the quad check, through the
-  completion register, so the earliest pick is a+5. A fill takes the completion that
-  the fetch saw, or the one in the completion register in its own cycle.
+  completion register, so the earliest pick is a+5. A fill takes the completion
+  tracker's bit of its slot in the fill cycle, which already holds every completion
+  that the completion register holds in that cycle.
 * The allocated bit of a slot is set one cycle after the allocation register, from a
   register of its own (``allocated_valid``, ``allocated_slot``). A slot with nothing to
   write is complete from the allocation register on, so it can be picked in t+2,
@@ -281,12 +303,15 @@ Size
      - why this size
    * - slots
      - 4
-     - With three slots a refill takes place only while one warp holds every slot.
-       The slot popped ahead of it is free from g+4, after the fill in g+3, so no
-       allocation ever meets a refill and no link is pending at a fetch. Four slots is
-       the smallest size at which a bypass is held back by another warp's fill, a
-       fetch takes its next slot from the link register, and an allocation is appended
-       while the fetch takes the warp's last queued slot.
+     - A slot popped in cycle g is free only from g+4, so it is still held while the
+       refill of g lands in g+1. A refill needs three slots in its warp (the popped
+       one, the second entry and the queued one). One warp that refills in g and
+       again in g+1, a fill that takes its next slot from the link register, and an
+       allocation appended while the pick takes the last queued slot each need a
+       fourth slot in the same warp. A bypass into one warp in the cycle of another
+       warp's fill needs three slots in the filling warp and one in the other. Four
+       slots is therefore the smallest size at which all of these occur. A late bypass
+       needs three.
    * - warps
      - 2
      - The two warps are a scalarset, so states that differ only by the names of the
@@ -326,17 +351,23 @@ The model checks, in every state or at every step:
 * ownership: the free list matches the issue stage's view, and a slot is never
   allocated while it is held, while a read of it is pending, or while its quad is
   owed,
-* refill: the fetch reads the list head, a metadata word is read only after the
-  current allocation has written it, the next slot comes from a written link or from
-  the link register, a push never meets a full head buffer, and a bypass and a fill
-  never load one buffer in the same cycle,
+* refill: a metadata word is read only after the current allocation has written it,
+  the next slot of a fill comes from a written link or from the link register, a
+  refill and a late bypass never need the fill stage in the same cycle, and a push
+  (fill or bypass) never meets a full head buffer, not even in a cycle that pops it,
+* two entries: a warp whose list holds a queued slot has two head-buffer entries,
+  counting a fill in flight,
+* the pick sees the oldest slot: in every state, the oldest slot of each warp, once it
+  is complete as the pick sees it (the tracker's bit, one cycle after the quad check),
+  is in the warp's front entry with its ready flag set (``front_ready``). The warp is
+  then eligible in every cycle in which its bank is free, and the round-robin pick
+  takes it within the bound of the *Cobaltite-TRU interface*, section "Order". The
+  check fails when such a slot waits in the list or in the fill stage, which covers
+  both a warp that gets a register only every second cycle and a complete slot held
+  past the round-robin bound,
 * no deadlock: a cycle with no allocation, no quad and every bank free, once nothing is
   owed, must change the state, or else every slot must be free. The argument against a
   livelock is the same as in the pipeline model.
-
-At four slots two warps never ask for a refill in the same cycle, which an assertion
-keeps true. The refill arbiter therefore never has a choice to make, and its
-round-robin pointer is left out.
 
 To keep the run under five minutes, the head-buffer model leaves out the following,
 and the testbench must cover them:
@@ -345,7 +376,6 @@ and the testbench must cover them:
   mask but enabled lanes (in the message model). A one-register slot loads the flags
   that a two-register slot has after its first pick,
 * stray quads, and instructions that expect more than one quad,
-* the choice of the refill arbiter between two warps that ask in the same cycle,
 * the quad write path and the grant stages after the read edge. The model checks the
   earliest pick, a+5, and the read follows the write by the inequality in the
   *Cobaltite-TRU specification*, section "Read after write",
@@ -391,7 +421,11 @@ cover point that is never reached fails the run.
    * - pipeline
      - refill lands in the cycle that pops its warp head
    * - pipeline
-     - allocation links behind a head that is popped in the same cycle
+     - allocation bypasses into a warp whose head is popped in the same cycle
+   * - pipeline
+     - late bypass through the fill stage
+   * - pipeline
+     - allocation appended behind a full head buffer
    * - pipeline
      - three slots queued in one warp
    * - pipeline
@@ -403,24 +437,31 @@ cover point that is never reached fails the run.
    * - pipeline
      - allocation bypasses the memory into an empty warp
    * - head buffer
+     - refill issued in two consecutive cycles by one warp
+   * - head buffer
+     - late bypass past a head buffer with two entries, and past one entry and a fill
+       landing in the same cycle (one cover point each)
+   * - head buffer
+     - bypass in the same cycle as another warp's fill
+   * - head buffer
      - allocation bypasses into the second head-buffer entry
    * - head buffer
-     - bypass held back while another warp loads a refill, and by a full head buffer
-       (one cover point each)
+     - allocation appended behind a fill landing in its own warp, and behind a full
+       head buffer (one cover point each)
    * - head buffer
-     - fetch takes its next slot from the link register
+     - fill takes its next slot from the link register
    * - head buffer
-     - allocation appended while the fetch takes the last queued slot
+     - allocation appended while the pick takes the last queued slot
    * - head buffer
-     - fill catches a completion in its own cycle, and fill carries a completion seen
-       at its fetch (one cover point each)
+     - fill of a slot whose completion is in the completion register, and quad of a
+       slot checked in the cycle of its fill (one cover point each)
    * - head buffer
      - completion reaches the second head-buffer entry
    * - head buffer
      - completion marks the front entry ready, so it can be picked in the next cycle
    * - head buffer
-     - pop and refill load of one warp in one cycle, and pop and bypass of one warp in
-       one cycle (one cover point each)
+     - pop and fill of one warp in one cycle, and pop and bypass of one warp in one
+       cycle (one cover point each)
    * - head buffer
      - every slot held by one warp
    * - head buffer
@@ -449,15 +490,15 @@ threads, on a machine shared with other jobs.
      - result
    * - ``tru_message.m``
      - 344,124
-     - 14 s
+     - 10 s
      - no error, all covers reached
    * - ``tru_drain_pipeline.m``
-     - 7,084,394
-     - 124 s
+     - 9,340,012
+     - 141 s
      - no error, all covers reached
    * - ``tru_drain_heads.m``
-     - 5,357,080
-     - 146 s
+     - 2,997,832
+     - 78 s
      - no error, all covers reached
 
 ``make -C model/murphi faults`` passed with every patch reported:
@@ -481,18 +522,44 @@ threads, on a machine shared with other jobs.
    * - ``pipeline_macro_write_three_cycles_late``
      - three more hold stages, write at the end of a+8
      - register read before its quad was written
-   * - ``pipeline_fetch_pointer_from_cycle_start``
-     - an allocation sees the fetch pointer from before a refill in the same cycle
+   * - ``pipeline_late_bypass_appended``
+     - a new slot for a full buffer that pops is appended instead of taking the late
+       bypass
+     - invariant "a warp with a queued slot holds two entries, counting a fill in
+       flight" failed
+   * - ``pipeline_bypass_delayed_by_pop``
+     - every allocation to a warp that the pick pops takes the late bypass
+     - invariant "a complete oldest slot is at its warp's head" failed
+   * - ``pipeline_empty_slot_never_released``
+     - the grant of a slot with nothing to write is not marked last
      - allocated slots can never retire
-   * - ``heads_bypass_during_fill``
-     - a bypass is not held back while another warp loads a refill
+   * - ``heads_shared_push_source``
+     - a bypass is held back while any warp loads a fill
+     - invariant "a warp with a queued slot holds two entries, counting a fill in
+       flight" failed
+   * - ``heads_bypass_during_own_fill``
+     - a bypass is made while the warp's own fill lands
+     - invariant "every held slot is queued once, in its warp's allocation order"
+       failed
+   * - ``heads_append_lost_at_last_refill``
+     - an allocation appended while the pick takes the last queued slot leaves the list
+       empty
      - invariant "every held slot is queued once, in its warp's allocation order"
        failed
    * - ``heads_link_not_forwarded``
-     - the fetch ignores the link register
-     - fetch follows a link that is not written
+     - the fill ignores the link register
+     - fill follows a link that is not written
    * - ``heads_fill_misses_completion``
-     - the fill ignores the completion register
+     - the fill takes the tracker's bit from the cycle of the refill read
+     - invariant "a complete oldest slot is ready at its warp's front" failed
+   * - ``heads_late_bypass_without_pop``
+     - a full buffer takes the late bypass also when it is not popped
+     - push into a full head buffer
+   * - ``heads_late_bypass_behind_queue``
+     - a warp with a queued slot takes the late bypass
+     - refill and late bypass meet in the fill stage
+   * - ``heads_empty_slot_never_released``
+     - the grant of a slot with nothing to write is not marked last
      - allocated slots can never retire
 
 Findings and rules
@@ -533,44 +600,58 @@ the specification and the interface must state each of them.
    free-slot count therefore run up to seven cycles ahead of the register writes on
    ``rf_wr_*``. A slot with nothing to write can be released, and allocated again,
    before an earlier slot of its warp has shown its write.
-8. In the pipeline model, an allocation bypasses the metadata memory only into a warp
-   whose slot count is zero at the start of cycle t+1. If the warp's last slot is
-   popped in that cycle, the new slot is linked through the next-slot table and
-   reaches the head buffer through a refill. The drain RTL bypasses in more cases,
-   into either head-buffer entry, and holds a bypass back while any warp loads a
-   refill. The head-buffer model checks that condition (rules 13 to 15).
-9. When an allocation is linked in the cycle in which a refill read takes the warp's
-   last queued slot, the allocation must see the fetch pointer as the refill leaves it.
-   Otherwise the new slot is linked but never fetched, and the warp stops. The
-   counterexample is three allocations to one warp in consecutive cycles.
-10. The refill address comes from a register, so a refill reads a slot's metadata at
-    the earliest one cycle after the metadata write, and never on the same edge.
-11. A refill reserves its head-buffer entry when it is issued, and lands in the first
-    free entry after a pop in the same cycle.
-12. The pipeline model checks one refill arbitration, the first warp from the pick
-    pointer. The drain may use another round-robin order, but not a fixed priority that
-    can starve a warp of refills.
-13. The bypass and the refill share one push source, so the hold-back of a bypass
-    while any warp loads a refill is needed for correctness and not only for timing.
-    Without it, the bypassing warp loads the refill's slot, and the slot is held by
-    two warps. The counterexample is in the directed case "bypass during another
-    warp's fill".
-14. A fetch in the cycle after an allocation was appended behind the fetched slot must
+8. A new slot is placed in t+1, from the state of its warp at the start of that cycle.
+   It is bypassed into the head buffer, into either entry, when the warp has no slot
+   queued, the buffer holds at most one entry and no fill lands in that warp. This
+   includes a warp whose only entry is popped in t+1. If the buffer is full instead
+   (two entries, or one entry and a fill landing) and the pick pops the warp in t+1,
+   the slot takes the late bypass and is pushed in t+2 through the fill stage.
+   Otherwise the slot is appended to the list. Appending it to a full buffer that pops
+   would leave the warp with one entry and a slot queued.
+9. When an allocation is appended in the cycle in which the pick takes the warp's last
+   queued slot, the list must stay non-empty, with the new slot at its head (in the
+   pipeline model, the allocation sees the fetch pointer as the refill leaves it).
+   Otherwise the new slot is linked but never refilled, and the warp stops. The
+   counterexample is in the directed case "fill behind a fresh link".
+10. The refill address comes from the pick in the same cycle. It names a slot that has
+    been queued since the end of its allocation register cycle, in which its metadata
+    was written, or the next slot that the link register holds one cycle after that
+    write. A refill therefore never reads a metadata word on the edge that writes it.
+11. A refill is issued only by the pick that pops its warp, so it lands in the entry
+    that the pop frees. A warp whose list holds a queued slot therefore always holds
+    two entries, counting a fill in flight, and the oldest slot of every warp is in its
+    front entry once it is complete. A warp with complete slots can be picked in every
+    cycle, and the round-robin bound holds for it. A bypass that is held back while
+    any warp loads a fill, as with one push source shared by every warp, breaks this
+    rule. The slot is then queued in a warp with fewer than two entries and waits for a
+    refill that only the warp's own pop can issue. The counterexample is in the
+    directed case "bypass beside another warp's fill".
+12. The refill read needs no arbiter, since one pick pops at most one warp. A late
+    bypass needs the fill stage in the cycle after the pick, and the stage is free then,
+    because that pick pops a warp with no slot queued and so issues no refill. A late
+    bypass into a warp with a queued slot would meet that warp's refill, and one into
+    a full buffer that is not popped would push into a full buffer.
+13. Each warp takes its push from the fill stage or from the allocation register, so a
+    bypass in the cycle of another warp's fill is allowed. A bypass must still wait
+    while the warp's own fill lands, because a buffer takes one push per cycle.
+    Without the wait, the new slot is lost. The counterexample is in the directed case
+    "allocation behind a late bypass".
+14. A fill in the cycle after an allocation was appended behind the filled slot must
     take the next slot from the link register, because the next-slot table is written
-    only at the end of that cycle. The counterexample is in the directed case "fetch
+    only at the end of that cycle. A pick that pops the warp in that cycle addresses
+    the next refill with that slot. The counterexample is in the directed case "fill
     behind a fresh link".
-15. A slot whose quad is checked in the fetch cycle of its own refill is seen complete
-    neither by the fetch's lookup nor by a completion hit on a loaded entry. Only the
-    fill's comparison with the completion register catches it, and without that
-    comparison the warp stops. The counterexample is in the directed case "completion
-    in the fetch cycle".
+15. A fill takes the tracker's completion bit of its slot in the fill cycle. The tracker
+    already holds a completion that is in the completion register in that cycle, and
+    the push overwrites the entry's flag, so a completion hit in the fill cycle would
+    be lost. A completion checked in the fill cycle reaches the loaded entry one cycle
+    later. A fill that took the tracker's bit from the cycle of the refill read would
+    miss a slot whose quad is checked in that cycle. The counterexample is in the
+    directed case "completion in the refill read cycle".
 16. The earliest pick is a+5. No pick takes place in the cycle in which the completion
     reaches the head buffer, so the read is at the end of a+8 at the earliest, three
     cycles after the quad write.
-17. At four slots, two warps never ask for a refill in the same cycle, so the refill
-    arbiter's order is not exercised by any model. The testbench must show two warps
-    asking for a refill in the same cycle, each served in turn.
-18. The allocated bit serves only the quad check. A slot with nothing to write is
+17. The allocated bit serves only the quad check. A slot with nothing to write is
     complete from the allocation register on and can be picked in t+2, one cycle
     before its allocated bit is set, so neither the pick nor the release may depend on
     that bit. Both models contain the cover point for this pick.
@@ -621,37 +702,56 @@ last register appears on ``rf_wr_*``. The expected outcomes follow the
        w = a+16. In two runs, offer a copy of quad 0 of S in cycle w-11 or in w-10.
      - The copy in w-11 is dropped with ERRORS bit 3, the copy in w-10 with ERRORS
        bit 1. ``alloc_slot`` offers S again from cycle w-6.
-   * - three allocations to one warp (rule 9, pipeline_fetch_pointer_from_cycle_start)
-     - Allocate A, B and C to warp 0 in cycles t, t+1 and t+2, each with
-       ``alloc_lanes`` 32'h000000F0 and consecutive ``alloc_dst``. Offer quad 1 of A in
-       t+1, of B in t+2 and of C in t+3. Repeat with the quads in the order C, B, A.
-     - Three writes, A then B then C, and all three slots released. A fourth
-       allocation to warp 0 afterwards is also written.
-   * - bypass during another warp's fill (rule 13, heads_bypass_during_fill)
+   * - fill behind a fresh link (rules 9, 12 and 14, heads_link_not_forwarded,
+       heads_append_lost_at_last_refill, heads_late_bypass_behind_queue)
+     - Allocate A, C and D to warp 0 with ``alloc_dst`` 8, 16 and 24, FP32,
+       ``alloc_chmask`` 4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t, t+4 and
+       t+5, and B to warp 0 with ``alloc_lanes`` 0 in t+1. Offer quad 0 of A, C and D
+       each in its allocation cycle. Repeat with D in each cycle from t+5 to t+9.
+     - Writes to registers 8, 9, 16, 17, 24 and 25 of warp 0 in that order. With D in
+       t+5 they are in t+16, t+17, t+20, t+21, t+22 and t+23. B writes nothing. Every
+       slot is released.
+   * - bypass beside another warp's fill (rule 11, heads_shared_push_source)
+     - Allocate A, B and C to warp 1 with ``alloc_dst`` 8, 12 and 16, FP32,
+       ``alloc_chmask`` 4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t, t+1 and
+       t+5. Offer quad 0 of A in t. Allocate D to warp 0, ``alloc_dst`` 24, same format
+       and lanes, in t+6, and offer its quad 0 in the same cycle. Offer quad 0 of B and
+       of C afterwards. Repeat with D and its quad in each cycle from t+6 to t+9.
+     - Warp 1 writes registers 8 and 9 in t+16 and t+17. Warp 0 writes registers 24
+       and 25 in a+16 and a+17, where a is the cycle of D's quad. Warp 1 then writes
+       12, 13, 16 and 17 in that order. Every slot is released.
+   * - allocation behind a late bypass (rule 13, heads_bypass_during_own_fill)
+     - Allocate A, B, C and D to warp 0 with ``alloc_dst`` 8, 12, 16 and 20, FP32,
+       ``alloc_chmask`` 4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t, t+1, t+5
+       and t+6. Offer quad 0 of A in t, and quad 0 of B, C and D from t+20 on. Repeat
+       with D in each cycle from t+6 to t+9.
+     - Writes to registers 8, 9, 12, 13, 16, 17, 20 and 21 of warp 0 in that order,
+       each with the data of its own quad. Every slot is released.
+   * - allocation to a full head buffer (rules 8 and 12, pipeline_late_bypass_appended,
+       heads_late_bypass_without_pop)
+     - Allocate A, B and C to warp 0 with ``alloc_dst`` 8, 12 and 16, FP32,
+       ``alloc_chmask`` 4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t, t+1 and
+       t+5, each with its quad 0 in its allocation cycle. Repeat with C in each cycle
+       from t+2 to t+8.
+     - Writes to registers 8, 9, 12 and 13 of warp 0 in t+16 to t+19, then to 16 and
+       17 in a+16 and a+17, where a is the allocation cycle of C, or in t+20 and t+21
+       when C is allocated by t+4. Every slot is released.
+   * - completion in the refill read cycle (rule 15, heads_fill_misses_completion)
      - Allocate A and C to warp 0 with ``alloc_dst`` 8 and 16, FP32, ``alloc_chmask``
-       4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t and t+5, and B to warp 0
-       with ``alloc_lanes`` 0 in t+1. Offer quad 0 of A in t. Allocate D to warp 1,
-       ``alloc_dst`` 24, same format and lanes, in t+8. Offer quad 0 of C and of D
-       afterwards. Repeat with D in each cycle from t+6 to t+11.
-     - Writes to warp 0 registers 8, 9, 16 and 17 in that order, and to warp 1
-       registers 24 and 25, each with the data of its own quad. Every slot is
-       released.
-   * - fetch behind a fresh link (rule 14, heads_link_not_forwarded)
-     - Allocate A and B to warp 0 with ``alloc_dst`` 8 and 12, FP32, ``alloc_chmask``
-       4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t and t+1, and C to warp 0
-       with ``alloc_lanes`` 0 in t+3. Offer quad 0 of A in t. Allocate D to warp 0
-       with ``alloc_dst`` 16 and A's format and lanes in t+6, and offer its quad 0 in
-       t+7 and quad 0 of B after it. Repeat with D in each cycle from t+4 to t+9.
-     - Writes to registers 8, 9, 12, 13, 16 and 17 of warp 0 in that order. C writes
-       nothing. Every slot is released.
-   * - completion in the fetch cycle (rule 15, heads_fill_misses_completion)
-     - Allocate A and C to warp 0 with ``alloc_dst`` 8 and 16, FP32, ``alloc_chmask``
-       4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t and t+5, and B to warp 0
-       with ``alloc_lanes`` 0 in t+1. Offer quad 0 of A in t and quad 0 of C in t+5.
-       Repeat with C's quad in each cycle from t+5 to t+10.
-     - Writes to registers 8, 9, 16 and 17 of warp 0 in that order. B writes nothing.
-       Every slot is released, and a later allocation to warp 0 is written.
-   * - empty channel mask at a warp head (rule 6, message_empty_channel_mask_never_picked)
+       4'b0011, ``alloc_lanes`` 32'h0000000F, in cycles t and t+3, and B to warp 0
+       with ``alloc_lanes`` 0 in t+1. Offer quad 0 of A in t and quad 0 of C in t+3.
+       Repeat with C's quad in each cycle from t+3 to t+8.
+     - Writes to registers 8 and 9 of warp 0 in t+16 and t+17, and to 16 and 17 in
+       a+16 and a+17, where a is the cycle of C's quad. B writes nothing. Every slot is
+       released, and a later allocation to warp 0 is written.
+   * - two slots with nothing to write (rule 8, pipeline_bypass_delayed_by_pop)
+     - From reset, allocate A (slot 0) and B (slot 1) to warp 1 with ``alloc_lanes`` 0
+       in cycles t and t+1. Allocate one slot in t+7.
+     - A is picked in t+2 and B in t+3, so ``alloc_slot`` shows 0 from t+7 and, after
+       the allocation in t+7, 1 in t+8. Neither writes.
+   * - empty channel mask at a warp head (rules 6 and 7,
+       message_empty_channel_mask_never_picked, pipeline_empty_slot_never_released,
+       heads_empty_slot_never_released)
      - Allocate A to warp 0 with ``alloc_chmask`` 0 and ``alloc_lanes``
        32'h0000000F, then B to warp 0 with ``alloc_chmask`` 4'b0001 and
        ``alloc_lanes`` 32'h000000F0. Hold ``rf_busy`` at 4'hF. Offer quad 1 of B, then

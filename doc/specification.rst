@@ -238,6 +238,54 @@ the read address, so the path from the ``rq_*`` pins to the macro address pins i
 timed input path of one cycle. Every partition has two return stations so that the
 drain sees all four partitions' data in the same cycle.
 
+Order lists and head buffers
+----------------------------
+
+The drain keeps the slots of each warp in allocation order. The oldest one or two are
+in the warp's head buffer, and the rest are in a linked list: a next-slot table with
+one entry per slot, and a head and a tail register for each warp. The metadata macro
+holds each slot's destination, channel mask, format, lanes and the derived unit, write
+and last flags, written at the end of the allocation register's cycle. The completion
+tracker's bit of the slot is written at the end of the same cycle. The pick reads
+flops only. Each head buffer has two entries, and the front entry, with its completion
+bit and the bank of its next register, makes the warp eligible.
+
+A warp whose list holds a slot always has two entries in its head buffer, counting one
+in flight, that is, an entry that lands in that warp at the end of the current cycle.
+A buffer is full when it holds two entries, or one and one in flight. These rules keep
+this true.
+
+* When the pick in cycle g pops a warp's front entry (it picks the slot's last
+  register) and the warp's list holds a slot, the pick addresses the metadata read of
+  the list head in the same cycle. The entry is in flight in g+1 and is loaded at the
+  end of g+1. In g+1 the list head moves to the next slot of the slot read, taken from
+  the next-slot table, or from the link register when that link is written in g+1. If
+  the warp is popped again in g+1, that next slot is read in g+1.
+* A new slot goes from the allocation register straight into the head buffer when the
+  warp's list is empty and its buffer is not full. Each warp selects its push from the
+  fill stage or from the allocation register, so another warp's fill never holds a
+  bypass back.
+* When the warp's list is empty, its buffer is full and the pick of the same cycle pops
+  the warp, the new slot is copied from the allocation register into a register of its
+  own and loaded at the end of the next cycle through the fill stage. The fill stage is
+  free then, because that pop issued no refill. The macro is not read for this slot.
+* Otherwise the new slot is appended to the list. An append to an empty list sets the
+  head and the tail. An append to a list that holds a slot sets the tail and writes the
+  old tail's link, from the link register at the end of the next cycle.
+
+While a list is empty, its head and tail registers are not read. A fill takes its
+completion from the completion tracker in the fill cycle. The tracker has by then taken
+every completion that the completion register passes to the head buffers in that
+cycle, so the earliest pick stays a+5.
+
+The oldest slot of a warp is therefore in its front entry by the time it becomes the
+oldest, and a warp is eligible for the pick exactly when the *Cobaltite-TRU interface*
+("Order") says so. One warp alone is picked in every cycle, and the round-robin bound
+holds whatever the lists hold. The pick's grant drives the macro's read address
+directly. That path runs from the ``rf_busy`` register through the bank check, the
+round robin and the slot select to the macro's address pins within cycle g, and is the
+drain's longest functional path.
+
 Read after write
 ----------------
 
@@ -293,10 +341,10 @@ Sizes
 
 The plan estimated 20,000 cells for each ``tru_rbuf``, 22,000 for the drain and
 10,000 for the top's own logic, 52,000 unique and 112,000 placed. Synthesis of the
-full design at ``SLOTS`` = 64 gives the sizes below, about 71,700 placed cells in all.
+full design at ``SLOTS`` = 64 gives the sizes below, about 73,000 placed cells in all.
 The return buffer keeps its storage in the eight macros and holds only its write and
 read registers and 32 converters, so it comes to 40% of the estimate. The drain is
-35% over, because its three 1,024-bit return stages (3,072 flops), the head buffers
+41% over, because its three 1,024-bit return stages (3,072 flops), the head buffers
 with their lane masks (about 2,100 flops) and the slot tracker (1,536 flops) exceed
 the plan's 5,900 flops. ``SLOTS`` is at its maximum of 64, and every smaller value
 removes cells. Nothing is added to reach the planned size. The ceiling is twice the
@@ -320,8 +368,8 @@ plan's estimate, and the size check's ratio is set to 1.0 so that it applies.
      - 40,000
    * - ``tru_drain``
      - 22,000
-     - 29,702
-     - 7,627
+     - 31,042
+     - 7,573
      - 1
      - 44,000
    * - ``tru_top`` own logic
@@ -332,7 +380,7 @@ plan's estimate, and the size check's ratio is set to 1.0 so that it applies.
      - 20,000
    * - placed in all
      - 112,000
-     - 71,643
+     - 72,983
      -
      -
      -
@@ -363,9 +411,11 @@ setup slack. The outline is 112.3 x 60.2 um.
 Drain partition
 ---------------
 
-The drain's registers are 7,627 scan flops, and the metadata macro
+The drain's registers are 7,573 scan flops, and the metadata macro
 ``fakeregfile_64x64`` is 8.36 x 28.0 um (234 um2). At 55% utilization its core is
-57.6 x 155.5 um. The west edge carries the 1,069 ``rf_wr_*`` pins and the 4
+59.2 x 155.5 um. The margin between core and outline is 1.08 um on the north and south
+edges and 0.432 um on the east and west pin edges, which keeps the outline at
+60.0 x 157.7 um (9,468 um2) and the top's outline under its goal. The west edge carries the 1,069 ``rf_wr_*`` pins and the 4
 ``rf_busy`` pins, 1,073 pins on M4 every third track (0.144 um), which sets the height.
 Its east edge takes the 1,028 ``rs_*`` pins with the control pins and ``clk`` facing
 the channel, and its south edge the allocation, event and scan pins on M5.
@@ -1358,8 +1408,9 @@ Memories
 Both are two-port (one read, one write) with ``rclk`` and ``wclk`` tied to the same
 clock. The PDK's Verilog models of these macros have the wrong ports, so the project
 simulates them with its own models, written from the LEF pins and the Liberty. Read
-data appears 218 ps after ``rclk`` (typical, an estimate). Their Liberty is typical only, so sign-off derates
-them by 10%. Every figure that rests on the abstract macro views (timing through a
+data appears 218 ps after ``rclk`` (typical, an estimate). Their Liberty is typical only, so the constraints derate
+their delays and their setup and hold checks by 10% at every corner (``-cell_delay``
+and ``-cell_check``; the delay derate alone leaves the checks as they are). Every figure that rests on the abstract macro views (timing through a
 macro, macro power, IR drop with macro load) is an estimate.
 
 Targets

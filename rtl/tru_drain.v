@@ -209,7 +209,6 @@ module tru_drain (
 
   // completion tracker
 
-  reg  [SLOTS-1:0]   slot_allocated;
   reg  [SLOTS-1:0]   slot_complete;
   reg  [8*SLOTS-1:0] slot_expected;
   reg  [8*SLOTS-1:0] slot_arrived;
@@ -239,7 +238,8 @@ module tru_drain (
 
   // Select the slot's state and check the quad for a free slot, unexpected or duplicate.
   // The top drops a quad for a slot number of SLOTS or more before it reaches this port.
-  reg              sel_allocated;
+  reg              sel_free;
+  wire             sel_allocated;
   reg  [7:0]       sel_expected;
   reg  [7:0]       sel_arrived;
   wire             is_expected;
@@ -252,11 +252,11 @@ module tru_drain (
   integer select;
 
   always @* begin
-    sel_allocated = 1'b0;
+    sel_free = 1'b0;
     sel_expected = 8'd0;
     sel_arrived = 8'd0;
     for (select = 0; select < SLOTS; select = select + 1) begin
-      sel_allocated = sel_allocated | (qa_slot_vec[select] & slot_allocated[select]);
+      sel_free = sel_free | (qa_slot_vec[select] & free_slots[select]);
       sel_expected = sel_expected | ({8{qa_slot_vec[select]}} & slot_expected[8*select +: 8]);
       sel_arrived = sel_arrived | ({8{qa_slot_vec[select]}} & slot_arrived[8*select +: 8]);
     end
@@ -299,12 +299,12 @@ module tru_drain (
   assign ev_quad_accept = wc_commit;
   assign ev_error = {format_error, quad_error};
 
-  // Mark a slot allocated one cycle after its allocation register. The arrival notice comes
-  // through a station of the top, so this keeps a quad checked against the allocations up to
-  // its own cycle on the quad port.
+  // A slot counts as allocated for the quad check from two cycles after its allocation register
+  // on. The arrival notice comes through a station of the top, so this keeps a quad checked
+  // against the allocations up to its own cycle on the quad port. The slot leaves the free list
+  // when it is taken, so the two allocations after that are masked out of its free bit.
   reg              allocated_valid;
   reg  [5:0]       allocated_slot;
-  wire [SLOTS-1:0] allocated_vec;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -316,15 +316,8 @@ module tru_drain (
   always @(posedge clk)
     allocated_slot <= new_slot;
 
-  assign allocated_vec = {SLOTS{allocated_valid}} & ({{(SLOTS-1){1'b0}}, 1'b1} << allocated_slot);
-
-  // allocate, complete and release slots
-  always @(posedge clk) begin
-    if (!rst_n)
-      slot_allocated <= {SLOTS{1'b0}};
-    else
-      slot_allocated <= (slot_allocated | allocated_vec) & ~release_vec;
-  end
+  assign sel_allocated = ~sel_free & ~(new_valid & (new_slot == qa_slot_reg)) &
+                         ~(allocated_valid & (allocated_slot == qa_slot_reg));
 
   integer slot;
 
@@ -351,39 +344,39 @@ module tru_drain (
 
   wire [55:0]        new_entry;
   wire [55:0]        fill_entry;
-  wire               fetch_complete;
   wire               fill_complete;
-  wire [55:0]        push_entry;
-  wire               push_complete;
-  wire               push_write;
-  wire               push_last;
+  wire               fill_write;
+  wire               fill_last;
   wire [5:0]         fetch_next;
 
-  wire [WARPS-1:0]   refill_need;
-  wire [WARPS-1:0]   refill_grant;
-  wire               refill_any;
   wire [6*WARPS-1:0] list_head;
   wire [6*WARPS-1:0] list_tail;
+  wire [WARPS-1:0]   list_ready;
   wire [WARPS-1:0]   link_write;
+  wire [WARPS-1:0]   late_bypass;
+  wire [WARPS-1:0]   fill_push;
+  wire [WARPS-1:0]   fill_refill;
 
-  reg                fetch_valid;
-  reg  [3:0]         fetch_warp;
-  reg  [5:0]         fetch_slot;
+  reg                refill_any;
+  reg  [5:0]         refill_slot;
+  reg  [5:0]         queued_head;
+  reg  [5:0]         link_tail;
   reg                fill_valid;
+  reg                fill_late;
   reg  [3:0]         fill_warp;
   reg  [5:0]         fill_slot;
-  reg                fill_complete_reg;
-
-  reg  [5:0]         fetch_head;
-  reg  [5:0]         link_tail;
+  reg  [55:0]        late_entry;
+  reg                late_write;
+  reg                late_last;
 
   // store the derived units, write and last flags with the fields to keep them off the read path
   assign metadata_word = {8'd0, new_last, new_write, new_units, new_lanes, new_fmt, new_chmask, new_dst, new_warp};
 
+  // The refill read is addressed by the pick of the same cycle, so the entry lands in g+1.
   tru_rf64x64 u_metadata (
     .clk           (clk),
-    .read_enable   (fetch_valid),
-    .read_address  (fetch_slot),
+    .read_enable   (refill_any),
+    .read_address  (refill_slot),
     .read_data     (metadata_read),
     .write_enable  (new_valid),
     .write_address (new_slot),
@@ -392,59 +385,17 @@ module tru_drain (
 
   // build head buffer entries
   assign new_entry = {new_lanes, new_chmask, new_fmt, new_units, new_dst, new_slot};
-  assign fill_entry = {metadata_read[49:18], metadata_read[15:12], metadata_read[17:16], metadata_read[53:50],
+
+  // Fill from the read data, or from the allocation register of the cycle before for a late
+  // bypass. The completion tracker has already taken every completion in the completion register.
+  assign fill_entry = fill_late ? late_entry :
+                      {metadata_read[49:18], metadata_read[15:12], metadata_read[17:16], metadata_read[53:50],
                        metadata_read[11:4], fill_slot};
+  assign fill_complete = slot_complete[fill_slot];
+  assign fill_write = fill_late ? late_write : metadata_read[54];
+  assign fill_last = fill_late ? late_last : metadata_read[55];
 
-  // Look up completion while the read is out, then catch a slot that completes meanwhile.
-  assign fetch_complete = slot_complete[fetch_slot];
-  assign fill_complete = fill_complete_reg | (done_valid & (done_slot == fill_slot));
-
-  // share one push source, the refill taking precedence
-  assign push_entry = fill_valid ? fill_entry : new_entry;
-  assign push_complete = fill_valid ? fill_complete : new_empty;
-  assign push_write = fill_valid ? metadata_read[54] : new_write;
-  assign push_last = fill_valid ? metadata_read[55] : new_last;
-
-  // Pick one warp to refill. Its read goes out in the next cycle and the entry is loaded in the cycle after.
-  tru_drain_arbiter u_refill_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (refill_need),
-    .grant   (refill_grant),
-    .granted (refill_any)
-  );
-
-  integer warp;
-
-  // select the refill head and the tail to link
-  always @* begin
-    fetch_head = 6'd0;
-    link_tail = 6'd0;
-    for (warp = 0; warp < WARPS; warp = warp + 1) begin
-      fetch_head = fetch_head | ({6{refill_grant[warp]}} & list_head[6*warp +: 6]);
-      link_tail = link_tail | ({6{link_write[warp]}} & list_tail[6*warp +: 6]);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      fill_valid <= 1'b0;
-    end else begin
-      fetch_valid <= refill_any;
-      fill_valid <= fetch_valid;
-    end
-  end
-
-  always @(posedge clk) begin
-    fetch_warp <= warp_index(refill_grant);
-    fetch_slot <= fetch_head;
-    fill_warp <= fetch_warp;
-    fill_slot <= fetch_slot;
-    fill_complete_reg <= fetch_complete;
-  end
-
-  // Write the link one cycle after allocation. A fetch in that cycle takes the link from the register.
+  // Write the link one cycle after allocation. A fill in that cycle takes the link from the register.
   reg                link_valid;
   reg  [5:0]         link_slot;
   reg  [5:0]         link_next;
@@ -469,11 +420,12 @@ module tru_drain (
         next_slot[6*link_index +: 6] <= link_next;
   end
 
-  assign fetch_next = (link_valid && link_slot == fetch_slot) ? link_next : next_slot[6*fetch_slot +: 6];
+  assign fetch_next = (link_valid && link_slot == fill_slot) ? link_next : next_slot[6*fill_slot +: 6];
 
   // pick
 
   reg  [3:0]         busy_reg;
+  reg                grant_retire;
   wire [WARPS-1:0]   pick_eligible;
   wire [WARPS-1:0]   bank_blocked;
   wire [WARPS-1:0]   pick_grant;
@@ -502,27 +454,35 @@ module tru_drain (
     for (warp_number = 0; warp_number < WARPS; warp_number = warp_number + 1) begin : g_warp
       localparam [3:0] WARP_ID = warp_number;
 
+      assign fill_push[warp_number] = fill_valid & (fill_warp == WARP_ID);
+      assign fill_refill[warp_number] = fill_valid & ~fill_late & (fill_warp == WARP_ID);
+
       tru_drain_warp u_warp (
         .clk             (clk),
         .rst_n           (rst_n),
         .bank_busy       (busy_reg),
         .grant           (pick_grant[warp_number]),
+        .last_popped     (grant_retire),
         .alloc_hit       (new_valid & (new_warp == WARP_ID)),
         .alloc_slot      (new_slot),
-        .fill_active     (fill_valid),
-        .refill_pop      (fetch_valid & (fetch_warp == WARP_ID)),
+        .new_entry       (new_entry),
+        .new_complete    (new_empty),
+        .new_write       (new_write),
+        .new_last        (new_last),
+        .fill_push       (fill_push[warp_number]),
+        .fill_refill     (fill_refill[warp_number]),
         .refill_next     (fetch_next),
-        .refill_push     (fill_valid & (fill_warp == WARP_ID)),
-        .push_entry      (push_entry),
-        .push_complete   (push_complete),
-        .push_write      (push_write),
-        .push_last       (push_last),
+        .fill_entry      (fill_entry),
+        .fill_complete   (fill_complete),
+        .fill_write      (fill_write),
+        .fill_last       (fill_last),
         .done_valid      (done_valid),
         .done_slot       (done_slot),
-        .refill_need     (refill_need[warp_number]),
         .list_head       (list_head[6*warp_number +: 6]),
         .list_tail       (list_tail[6*warp_number +: 6]),
+        .list_ready      (list_ready[warp_number]),
         .link_write      (link_write[warp_number]),
+        .late_bypass     (late_bypass[warp_number]),
         .eligible        (pick_eligible[warp_number]),
         .bank_blocked    (bank_blocked[warp_number]),
         .picked_slot     (picked_slot[6*warp_number +: 6]),
@@ -545,6 +505,40 @@ module tru_drain (
     .grant   (pick_grant),
     .granted (pick_any)
   );
+
+  // Refill the warp that the pick pops, from its list head. While the warp's previous refill
+  // is in the fill stage its head register lags, and the head is the next slot of that refill.
+  integer warp;
+
+  always @* begin
+    refill_any = 1'b0;
+    queued_head = 6'd0;
+    link_tail = 6'd0;
+    for (warp = 0; warp < WARPS; warp = warp + 1) begin
+      refill_any = refill_any | (pick_grant[warp] & head_last[warp] & list_ready[warp]);
+      queued_head = queued_head | ({6{pick_grant[warp]}} & list_head[6*warp +: 6]);
+      link_tail = link_tail | ({6{link_write[warp]}} & list_tail[6*warp +: 6]);
+    end
+    refill_slot = |(pick_grant & fill_refill) ? fetch_next : queued_head;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_late <= 1'b0;
+    end else begin
+      fill_valid <= refill_any | (|late_bypass);
+      fill_late <= |late_bypass;
+    end
+  end
+
+  always @(posedge clk) begin
+    fill_warp <= refill_any ? warp_index(pick_grant) : new_warp;
+    fill_slot <= refill_any ? refill_slot : new_slot;
+    late_entry <= new_entry;
+    late_write <= new_write;
+    late_last <= new_last;
+  end
 
   // select the granted warp's next register
   reg  [7:0]  pick_reg;
@@ -576,7 +570,6 @@ module tru_drain (
   // grant pipeline
 
   reg         grant_read;
-  reg         grant_retire;
   reg  [3:0]  grant_warp;
   reg  [15:0] grant_onehot;
   reg  [7:0]  grant_reg;

@@ -5,27 +5,31 @@ module tru_drain_warp (
   input  wire        rst_n,
   input  wire [3:0]  bank_busy,
   input  wire        grant,
+  input  wire        last_popped,
 
   input  wire        alloc_hit,
   input  wire [5:0]  alloc_slot,
-  input  wire        fill_active,
+  input  wire [55:0] new_entry,
+  input  wire        new_complete,
+  input  wire        new_write,
+  input  wire        new_last,
 
-  input  wire        refill_pop,
+  input  wire        fill_push,
+  input  wire        fill_refill,
   input  wire [5:0]  refill_next,
-  input  wire        refill_push,
-
-  input  wire [55:0] push_entry,
-  input  wire        push_complete,
-  input  wire        push_write,
-  input  wire        push_last,
+  input  wire [55:0] fill_entry,
+  input  wire        fill_complete,
+  input  wire        fill_write,
+  input  wire        fill_last,
 
   input  wire        done_valid,
   input  wire [5:0]  done_slot,
 
-  output wire        refill_need,
   output reg  [5:0]  list_head,
   output reg  [5:0]  list_tail,
+  output wire        list_ready,
   output wire        link_write,
+  output wire        late_bypass,
 
   output wire        eligible,
   output wire        bank_blocked,
@@ -49,7 +53,6 @@ module tru_drain_warp (
   reg         complete_0;
   reg         complete_1;
   reg         front_ready;
-  reg         picked_head;
   reg         front_write;
   reg         front_last;
   reg  [3:0]  front_banks;
@@ -58,6 +61,7 @@ module tru_drain_warp (
   reg         list_empty;
 
   wire        front_valid;
+  wire        picked_head;
   wire        back_valid;
   wire [3:0]  front_chmask;
   wire [3:0]  back_units;
@@ -77,6 +81,12 @@ module tru_drain_warp (
   wire        bypass;
   wire        append;
   wire        push;
+  wire [55:0] push_entry;
+  wire        push_complete;
+  wire        push_write;
+  wire        push_last;
+  wire [5:0]  head_now;
+  wire        refill_take;
   wire        hit_0;
   wire        hit_1;
   wire        front_hit;
@@ -96,14 +106,11 @@ module tru_drain_warp (
 
   // Give slot, format and lanes of the last pick from its entry in the cycle after the pick. A pop
   // leaves that entry in place for at least this cycle, and a step changes only units and register.
+  // After a pop the picked entry is the one behind the new front.
+  assign picked_head = head ^ last_popped;
   assign picked_slot = picked_head ? entry_1[5:0] : entry_0[5:0];
   assign picked_fmt = picked_head ? entry_1[19:18] : entry_0[19:18];
   assign picked_lanes = picked_head ? entry_1[55:24] : entry_0[55:24];
-
-  always @(posedge clk) begin
-    if (grant)
-      picked_head <= head;
-  end
 
   // decode the next register
   assign units_left = front_units & (front_units - 4'd1);
@@ -124,18 +131,27 @@ module tru_drain_warp (
   assign pop = grant & front_last;
   assign advance = grant & ~front_last;
 
-  // Bypass a new slot into the head buffer when nothing is queued ahead of it. The buffers share
-  // one push source, so no bypass is made while any warp loads a refill.
-  assign bypass = alloc_hit & list_empty & ~fill_active & ~back_valid;
-  assign append = alloc_hit & ~bypass;
+  // Keep the next queued slot in the buffer or on its way. A pick that pops the front takes
+  // the list head into the refill read of the same cycle, and the entry lands in the next,
+  // so a warp with a queued slot always holds two entries, counting a fill in flight.
+  assign refill_take = pop & ~list_empty;
+
+  // Bypass a new slot into the buffer when nothing is queued ahead of it and it has room.
+  // A full buffer that pops in this cycle takes the slot one cycle late through the fill
+  // stage, which is free because only this warp pops and it has no refill to make.
+  assign bypass = alloc_hit & list_empty & ~back_valid & ~fill_push;
+  assign late_bypass = alloc_hit & list_empty & ~bypass & pop;
+  assign append = alloc_hit & ~bypass & ~late_bypass;
   assign link_write = append & ~list_empty;
+  assign list_ready = ~list_empty;
 
-  // Ask for a refill while the buffer, counting a read in flight, has room. A warp may ask again
-  // only after its fetch cycle, so a single warp with one-register slots gets one register every
-  // second cycle.
-  assign refill_need = ~list_empty & ~refill_pop & ~back_valid & ~(front_valid & refill_push);
+  // take the entry from the fill stage or from the allocation register
+  assign push = bypass | fill_push;
+  assign push_entry = ({56{fill_push}} & fill_entry) | ({56{bypass}} & new_entry);
+  assign push_complete = fill_push ? fill_complete : new_complete;
+  assign push_write = fill_push ? fill_write : new_write;
+  assign push_last = fill_push ? fill_last : new_last;
 
-  assign push = bypass | refill_push;
   assign back_write = |back_units;
   assign back_bank = head ? entry_0[7:6] : entry_1[7:6];
   assign back_banks = {4{back_write}} & (4'd1 << back_bank);
@@ -206,23 +222,25 @@ module tru_drain_warp (
     end
   end
 
-  // advance list pointers
-  assign single = list_head == list_tail;
+  // Advance the list pointers. The head register is one refill behind while the warp's own
+  // refill is in the fill stage, and the next slot of that refill is the head then.
+  assign head_now = fill_refill ? refill_next : list_head;
+  assign single = head_now == list_tail;
 
   always @(posedge clk) begin
     if (!rst_n)
       list_empty <= 1'b1;
-    else if (refill_pop)
+    else if (refill_take)
       list_empty <= single & ~append;
     else if (append)
       list_empty <= 1'b0;
   end
 
   always @(posedge clk) begin
-    if (refill_pop & ~single)
-      list_head <= refill_next;
-    else if (append & (list_empty | refill_pop))
+    if (append & list_empty)
       list_head <= alloc_slot;
+    else
+      list_head <= head_now;
   end
 
   always @(posedge clk) begin

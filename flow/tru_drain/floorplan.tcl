@@ -65,6 +65,11 @@ if {$placed != [llength [get_ports *]]} {
 # The 1,073 west pins at 0.144 um set the height.
 set utilization 0.55
 set margin 1.08
+
+# Keep the pin edges' margins narrow
+# The top's outline grows with the drain's width and has about 90 um2 left under its
+# goal, so the east and west pin edges keep 8 sites (0.432 um) to the core.
+set side_margin 0.432
 set side_span [expr {[llength $west_pins] * 0.144}]
 set core_height [expr {ceil(max(155.0, $side_span + 1.0) / 0.27) * 0.27}]
 lassign [design_areas] cell_area macro_area
@@ -74,17 +79,17 @@ puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width [expr {$core_width + 2 * $side_margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 start_floorplan [list 0 0 $die_width $die_height] \
-  [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  [list $side_margin $margin [expr {$side_margin + $core_width}] [expr {$margin + $core_height}]]
 
 # Place the metadata macro
 #
 # It stands on the south edge next to the allocation pins, with its pins
 # facing west across a 6 um channel that holds no cells.
 set channel 6.0
-set macro_x [snap [expr {$margin + $core_width / 2 - ($macro_width - $channel) / 2}] 0.054]
+set macro_x [snap [expr {$side_margin + $core_width / 2 - ($macro_width - $channel) / 2}] 0.054]
 set macro_y [snap_up $margin 0.048]
 place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation R0
 $macro setPlacementStatus FIRM

@@ -50,17 +50,11 @@ type
     next: slot_t;
   end;
 
-  fetch_t: record
-    valid: boolean;
-    warp: warp_t;
-    slot: slot_t;
-  end;
-
   fill_t: record
     valid: boolean;
+    late: boolean;
     warp: warp_t;
     slot: slot_t;
-    complete: boolean;
     kind: kind_t;
   end;
 
@@ -106,7 +100,6 @@ type
     next_slot: array [slot_t] of slot_t;
     link: link_t;
     warps: array [warp_t] of warp_state_t;
-    fetch: fetch_t;
     fill: fill_t;
     pick_pointer: warp_t;
     grants: array [stage_t] of grant_t;
@@ -244,6 +237,29 @@ begin
   return unit.next_slot[s];
 end;
 
+function FillRefill(w: warp_t): boolean;
+begin
+  return unit.fill.valid & !unit.fill.late & unit.fill.warp = w;
+end;
+
+function FillHeld(w: warp_t): occupancy_t;
+begin
+  if unit.fill.valid & unit.fill.warp = w then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- The head register lags by one refill while the warp's own refill is in the
+-- fill stage, and the list then starts at the next slot of the fill.
+function QueueHead(w: warp_t): slot_t;
+begin
+  if FillRefill(w) then
+    return NextQueued(unit.fill.slot);
+  end;
+  return unit.warps[w].list_head;
+end;
+
 -- The warp's slots, front entry first, then the fill in flight, the queued
 -- list and the allocation register, must be exactly its allocation order.
 function OrderHeld(w: warp_t): boolean;
@@ -277,7 +293,7 @@ begin
     position := position + 1;
   end;
   if !unit.warps[w].list_empty then
-    s := unit.warps[w].list_head;
+    s := QueueHead(w);
     reached := false;
     steps := 0;
     while !reached do
@@ -306,6 +322,28 @@ begin
     position := position + 1;
   end;
   return position = order[w].count;
+end;
+
+-- The oldest slot of the warp is complete as the pick sees it, one cycle after
+-- the tracker. A slot in the allocation register has no tracker state yet.
+function OldestCompleteSeen(w: warp_t): boolean;
+var
+  s: slot_t;
+begin
+  if order[w].count = 0 then
+    return false;
+  end;
+  s := order[w].entries[0];
+  if unit.new.valid & unit.new.slot = s then
+    return false;
+  end;
+  return unit.tracker[s].complete & !(unit.done.valid & unit.done.slot = s);
+end;
+
+function OldestAtReadyFront(w: warp_t): boolean;
+begin
+  return unit.warps[w].count > 0 & unit.warps[w].front_ready &
+         unit.warps[w].entry[unit.warps[w].head].slot = order[w].entries[0];
 end;
 
 procedure ClearEntry(var entry: entry_t);
@@ -344,6 +382,15 @@ begin
   undefine grant.last;
 end;
 
+procedure ClearFill(var fill: fill_t);
+begin
+  fill.valid := false;
+  undefine fill.late;
+  undefine fill.warp;
+  undefine fill.slot;
+  undefine fill.kind;
+end;
+
 startstate "reset"
 begin
   undefine unit;
@@ -369,8 +416,7 @@ begin
     undefine order[w].entries;
     unit.pick_pointer := w;
   end;
-  unit.fetch.valid := false;
-  unit.fill.valid := false;
+  ClearFill(unit.fill);
   for k: stage_t do
     ClearGrant(unit.grants[k]);
   end;
@@ -398,28 +444,29 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
     quad_accept: boolean;
     slot_done: boolean;
     new_empty: boolean;
-    fill_active: boolean;
-    push_slot: slot_t;
-    push_kind: kind_t;
-    push_complete: boolean;
     front_valid: array [warp_t] of boolean;
     back_valid: array [warp_t] of boolean;
     alloc_hit: array [warp_t] of boolean;
-    refill_pop: array [warp_t] of boolean;
-    refill_push: array [warp_t] of boolean;
-    bypass: array [warp_t] of boolean;
-    append: array [warp_t] of boolean;
-    link_write: array [warp_t] of boolean;
-    refill_need: array [warp_t] of boolean;
-    push: array [warp_t] of boolean;
+    fill_push: array [warp_t] of boolean;
+    fill_refill: array [warp_t] of boolean;
     grant: array [warp_t] of boolean;
     pop: array [warp_t] of boolean;
     advance: array [warp_t] of boolean;
+    refill_take: array [warp_t] of boolean;
+    bypass: array [warp_t] of boolean;
+    late_bypass: array [warp_t] of boolean;
+    append: array [warp_t] of boolean;
+    link_write: array [warp_t] of boolean;
+    push: array [warp_t] of boolean;
+    push_slot: array [warp_t] of slot_t;
+    push_kind: array [warp_t] of kind_t;
+    push_complete: array [warp_t] of boolean;
+    head_now: array [warp_t] of slot_t;
+    single: array [warp_t] of boolean;
     hit: array [warp_t] of array [entry_index_t] of boolean;
-    single: boolean;
-    refill_next: slot_t;
+    late_any: boolean;
     refill_any: boolean;
-    refill_warp: warp_t;
+    refill_slot: slot_t;
     pick_slot: slot_t;
     pick_read: boolean;
     pick_last: boolean;
@@ -460,20 +507,8 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
       assert quad_accept "owed quad dropped by the quad check";
     end;
     slot_done := quad_accept;
-
-    -- select the shared push source, the refill taking precedence
     if old.new.valid then
       new_empty := !KindExpects(old.new.kind);
-    end;
-    fill_active := old.fill.valid;
-    if fill_active then
-      push_slot := old.fill.slot;
-      push_kind := old.fill.kind;
-      push_complete := old.fill.complete | (old.done.valid & old.done.slot = old.fill.slot);
-    elsif old.new.valid then
-      push_slot := old.new.slot;
-      push_kind := old.new.kind;
-      push_complete := new_empty;
     end;
 
     -- evaluate each warp's order list and head buffer
@@ -481,22 +516,48 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
       front_valid[w] := old.warps[w].count > 0;
       back_valid[w] := old.warps[w].count = 2;
       alloc_hit[w] := old.new.valid & old.new.warp = w;
-      refill_pop[w] := old.fetch.valid & old.fetch.warp = w;
-      refill_push[w] := old.fill.valid & old.fill.warp = w;
-      bypass[w] := alloc_hit[w] & old.warps[w].list_empty & !fill_active & !back_valid[w];
-      append[w] := alloc_hit[w] & !bypass[w];
-      link_write[w] := append[w] & !old.warps[w].list_empty;
-      refill_need[w] := !old.warps[w].list_empty & !refill_pop[w] & !back_valid[w] &
-                        !(front_valid[w] & refill_push[w]);
-      push[w] := bypass[w] | refill_push[w];
+      fill_push[w] := old.fill.valid & old.fill.warp = w;
+      fill_refill[w] := fill_push[w] & !old.fill.late;
       grant[w] := pick_valid & pick_warp = w;
       pop[w] := grant[w] & old.warps[w].front_last;
       advance[w] := grant[w] & !old.warps[w].front_last;
+      refill_take[w] := pop[w] & !old.warps[w].list_empty;
+      bypass[w] := alloc_hit[w] & old.warps[w].list_empty & !back_valid[w] & !fill_push[w];
+      late_bypass[w] := alloc_hit[w] & old.warps[w].list_empty & !bypass[w] & pop[w];
+      append[w] := alloc_hit[w] & !bypass[w] & !late_bypass[w];
+      link_write[w] := append[w] & !old.warps[w].list_empty;
+      push[w] := bypass[w] | fill_push[w];
+
+      -- The fill stage takes the completion from the tracker, which already
+      -- holds every completion that is in the completion register.
+      if fill_push[w] then
+        push_slot[w] := old.fill.slot;
+        push_kind[w] := old.fill.kind;
+        push_complete[w] := old.tracker[old.fill.slot].complete;
+      elsif bypass[w] then
+        push_slot[w] := old.new.slot;
+        push_kind[w] := old.new.kind;
+        push_complete[w] := new_empty;
+      end;
+
+      -- take the list head, or the next slot of the warp's own refill in the fill stage
+      single[w] := false;
+      if !old.warps[w].list_empty then
+        if fill_refill[w] then
+          if !(old.link.valid & old.link.slot = old.fill.slot) then
+            assert !isundefined(old.next_slot[old.fill.slot]) "fill follows a link that is not written";
+          end;
+          head_now[w] := NextQueued(old.fill.slot);
+        else
+          head_now[w] := old.warps[w].list_head;
+        end;
+        single[w] := head_now[w] = old.warps[w].list_tail;
+      end;
+
       for i: entry_index_t do
         hit[w][i] := old.done.valid & EntryValid(old.warps[w], i) & old.done.slot = old.warps[w].entry[i].slot;
       end;
-      assert !push[w] | !back_valid[w] | pop[w] "push into a full head buffer";
-      assert !(bypass[w] & refill_push[w]) "bypass and refill load one head buffer in one cycle";
+      assert !push[w] | !back_valid[w] "push into a full head buffer";
     end;
 
     -- pick one warp head and check it against the issue order
@@ -526,40 +587,45 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
       end;
     end;
 
-    -- Grant the metadata read to the warp that needs a refill. At this size two
-    -- warps never ask in one cycle, so the arbiter's round-robin pointer is
-    -- left out and the assertion below keeps that true.
-    refill_any := exists w: warp_t do refill_need[w] end;
-    assert !(forall w: warp_t do refill_need[w] end) "two warps ask for a refill in one cycle";
+    -- Issue the refill read of the warp that the pick pops, from its list head.
+    -- The late bypass needs the fill stage in the next cycle, and the pick that
+    -- allows it pops a warp with nothing queued.
+    refill_any := pick_valid & refill_take[pick_warp];
+    late_any := exists w: warp_t do late_bypass[w] end;
+    assert !(refill_any & late_any) "refill and late bypass meet in the fill stage";
     if refill_any then
-      for w: warp_t do
-        if refill_need[w] then
-          refill_warp := w;
-        end;
-      end;
+      refill_slot := head_now[pick_warp];
+      assert !isundefined(old.metadata[refill_slot]) "refill read of metadata that is not written";
+      assert old.metadata[refill_slot] = owner_kind[refill_slot] "refill read of another allocation's metadata";
     end;
 
     -- record the collisions that the checks must reach
+    cover "refill issued in two consecutive cycles by one warp"
+      refill_any & fill_refill[pick_warp];
+    cover "late bypass past a head buffer with two entries"
+      exists w: warp_t do late_bypass[w] & back_valid[w] end;
+    cover "late bypass past one entry and a fill landing in the same cycle"
+      exists w: warp_t do late_bypass[w] & fill_push[w] end;
+    cover "bypass in the same cycle as another warp's fill"
+      exists w: warp_t do bypass[w] & old.fill.valid & old.fill.warp != w end;
     cover "allocation bypasses into the second head-buffer entry"
       exists w: warp_t do bypass[w] & front_valid[w] end;
-    cover "bypass held back while another warp loads a refill"
-      exists w: warp_t do alloc_hit[w] & old.warps[w].list_empty & !back_valid[w] & fill_active & old.fill.warp != w end;
-    cover "bypass held back by a full head buffer"
-      exists w: warp_t do alloc_hit[w] & old.warps[w].list_empty & back_valid[w] end;
-    cover "fetch takes its next slot from the link register"
-      old.fetch.valid & old.link.valid & old.link.slot = old.fetch.slot &
-      old.warps[old.fetch.warp].list_head != old.warps[old.fetch.warp].list_tail;
-    cover "allocation appended while the fetch takes the last queued slot"
-      old.fetch.valid & append[old.fetch.warp] &
-      old.warps[old.fetch.warp].list_head = old.warps[old.fetch.warp].list_tail;
-    cover "fill catches a completion in its own cycle"
-      fill_active & old.done.valid & old.done.slot = old.fill.slot;
-    cover "fill carries a completion seen at its fetch"
-      fill_active & old.fill.complete;
+    cover "allocation appended behind a fill landing in its own warp"
+      exists w: warp_t do append[w] & old.warps[w].list_empty & fill_push[w] end;
+    cover "allocation appended behind a full head buffer"
+      exists w: warp_t do append[w] & old.warps[w].list_empty & back_valid[w] end;
+    cover "fill takes its next slot from the link register"
+      exists w: warp_t do fill_refill[w] & !old.warps[w].list_empty & old.link.valid & old.link.slot = old.fill.slot end;
+    cover "allocation appended while the pick takes the last queued slot"
+      exists w: warp_t do refill_take[w] & single[w] & append[w] end;
+    cover "fill of a slot whose completion is in the completion register"
+      old.fill.valid & old.done.valid & old.done.slot = old.fill.slot;
+    cover "quad of a slot checked in the cycle of its fill"
+      old.fill.valid & quad_accept & check.slot = old.fill.slot;
     cover "completion reaches the second head-buffer entry"
       exists w: warp_t do back_valid[w] & hit[w][(old.warps[w].head + 1) % 2] end;
-    cover "pop and refill load of one warp in one cycle"
-      exists w: warp_t do pop[w] & refill_push[w] end;
+    cover "pop and fill of one warp in one cycle"
+      exists w: warp_t do pop[w] & fill_push[w] end;
     cover "pop and bypass of one warp in one cycle"
       exists w: warp_t do pop[w] & bypass[w] end;
     cover "every slot held by one warp"
@@ -677,31 +743,22 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
       undefine unit.link.next;
     end;
 
-    -- Read the metadata at the fetch edge. It returns the word as it was
-    -- before this edge's write, and the completion as the fetch saw it.
-    unit.fill.valid := old.fetch.valid;
-    if old.fetch.valid then
-      assert !isundefined(old.metadata[old.fetch.slot]) "refill read of metadata that is not written";
-      assert old.metadata[old.fetch.slot] = owner_kind[old.fetch.slot] "refill read of another allocation's metadata";
-      unit.fill.warp := old.fetch.warp;
-      unit.fill.slot := old.fetch.slot;
-      unit.fill.complete := old.tracker[old.fetch.slot].complete;
-      unit.fill.kind := old.metadata[old.fetch.slot];
-    else
-      undefine unit.fill.warp;
-      undefine unit.fill.slot;
-      undefine unit.fill.complete;
-      undefine unit.fill.kind;
-    end;
-
-    -- issue the granted refill request
-    unit.fetch.valid := refill_any;
+    -- Load the fill stage from the metadata read, which returns the word as it
+    -- was before this edge's write, or from the allocation register.
     if refill_any then
-      unit.fetch.warp := refill_warp;
-      unit.fetch.slot := old.warps[refill_warp].list_head;
+      unit.fill.valid := true;
+      unit.fill.late := false;
+      unit.fill.warp := pick_warp;
+      unit.fill.slot := refill_slot;
+      unit.fill.kind := old.metadata[refill_slot];
+    elsif late_any then
+      unit.fill.valid := true;
+      unit.fill.late := true;
+      unit.fill.warp := old.new.warp;
+      unit.fill.slot := old.new.slot;
+      unit.fill.kind := old.new.kind;
     else
-      undefine unit.fetch.warp;
-      undefine unit.fetch.slot;
+      ClearFill(unit.fill);
     end;
 
     -- update each warp
@@ -723,12 +780,12 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
         if back_valid[w] then
           unit.warps[w].front_ready := old.warps[w].entry[back].complete | hit[w][back];
         else
-          unit.warps[w].front_ready := push[w] & push_complete;
+          unit.warps[w].front_ready := push[w] & push_complete[w];
         end;
       elsif front_valid[w] then
         unit.warps[w].front_ready := old.warps[w].front_ready | hit[w][front];
       else
-        unit.warps[w].front_ready := push[w] & push_complete;
+        unit.warps[w].front_ready := push[w] & push_complete[w];
       end;
 
       if pop[w] & back_valid[w] then
@@ -743,9 +800,9 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
         unit.warps[w].front_last := old.warps[w].entry[front].units - 1 <= 1;
         unit.warps[w].front_bank := (old.warps[w].front_bank + 1) % BANKS;
       elsif (pop[w] | !front_valid[w]) & push[w] then
-        unit.warps[w].front_write := KindUnits(push_kind) > 0;
-        unit.warps[w].front_last := KindUnits(push_kind) <= 1;
-        if KindUnits(push_kind) > 0 then
+        unit.warps[w].front_write := KindUnits(push_kind[w]) > 0;
+        unit.warps[w].front_last := KindUnits(push_kind[w]) <= 1;
+        if KindUnits(push_kind[w]) > 0 then
           unit.warps[w].front_bank := FIRST_BANK;
         else
           undefine unit.warps[w].front_bank;
@@ -759,7 +816,7 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
       -- load, step or mark each entry
       for i: entry_index_t do
         if push[w] & write_index = i then
-          LoadEntry(unit.warps[w].entry[i], push_slot, push_kind, push_complete);
+          LoadEntry(unit.warps[w].entry[i], push_slot[w], push_kind[w], push_complete[w]);
         elsif EntryValid(old.warps[w], i) then
           if back_valid[w] & back = i then
             unit.warps[w].entry[i].complete := old.warps[w].entry[i].complete | hit[w][i];
@@ -772,35 +829,27 @@ ruleset alloc_warp: warp_t; alloc_choice: alloc_choice_t; quad_choice: quad_choi
       end;
 
       -- advance list pointers
-      single := false;
-      if refill_pop[w] then
-        assert old.warps[w].list_head = old.fetch.slot "fetch of a slot that is not the list head";
-        single := old.warps[w].list_head = old.warps[w].list_tail;
-        if !single then
-          if old.link.valid & old.link.slot = old.fetch.slot then
-            refill_next := old.link.next;
-          else
-            assert !isundefined(old.next_slot[old.fetch.slot]) "fetch follows a link that is not written";
-            refill_next := old.next_slot[old.fetch.slot];
-          end;
-        end;
-      end;
-      if refill_pop[w] then
-        unit.warps[w].list_empty := single & !append[w];
+      if refill_take[w] then
+        unit.warps[w].list_empty := single[w] & !append[w];
       elsif append[w] then
         unit.warps[w].list_empty := false;
       end;
-      if refill_pop[w] & !single then
-        unit.warps[w].list_head := refill_next;
-      elsif append[w] & (old.warps[w].list_empty | refill_pop[w]) then
+      if append[w] & (old.warps[w].list_empty | (refill_take[w] & single[w])) then
         unit.warps[w].list_head := old.new.slot;
+      elsif !old.warps[w].list_empty then
+        unit.warps[w].list_head := head_now[w];
       end;
       if append[w] then
         unit.warps[w].list_tail := old.new.slot;
       end;
+
+      -- The head register is not read while the warp's own refill is in the
+      -- fill stage, so it is left undefined then.
       if unit.warps[w].list_empty then
         undefine unit.warps[w].list_head;
         undefine unit.warps[w].list_tail;
+      elsif unit.fill.valid & !unit.fill.late & unit.fill.warp = w then
+        undefine unit.warps[w].list_head;
       end;
 
       if grant[w] then
@@ -888,6 +937,12 @@ end;
 
 invariant "every held slot is queued once, in its warp's allocation order"
   forall w: warp_t do OrderHeld(w) end;
+
+invariant "a warp with a queued slot holds two entries, counting a fill in flight"
+  forall w: warp_t do unit.warps[w].list_empty | unit.warps[w].count + FillHeld(w) = 2 end;
+
+invariant "a complete oldest slot is ready at its warp's front"
+  forall w: warp_t do !OldestCompleteSeen(w) | OldestAtReadyFront(w) end;
 
 invariant "the free list matches ownership"
   forall s: slot_t do unit.free[s] = isundefined(owner_kind[s]) end;

@@ -236,7 +236,7 @@ begin
   return exists k: age_t do quads[k].valid & !quads[k].genuine end;
 end;
 
-function HeldEntries(w: warp_t): slot_count_t;
+function BufferEntries(w: warp_t): slot_count_t;
 var
   held: slot_count_t;
 begin
@@ -246,15 +246,21 @@ begin
       held := held + 1;
     end;
   end;
-  if refill.valid & refill.warp = w then
-    held := held + 1;
-  end;
   return held;
 end;
 
-function NeedsRefill(w: warp_t): boolean;
+function FillLands(w: warp_t): boolean;
 begin
-  return fetch[w].valid & HeldEntries(w) < 2;
+  return refill.valid & refill.warp = w;
+end;
+
+-- Head-buffer entries of the warp, counting a fill that lands in this cycle
+function HeldEntries(w: warp_t): slot_count_t;
+begin
+  if FillLands(w) then
+    return BufferEntries(w) + 1;
+  end;
+  return BufferEntries(w);
 end;
 
 function HeadBank(w: warp_t): bank_t;
@@ -340,19 +346,6 @@ begin
   return true;
 end;
 
-function RefillWarp(): warp_t;
-var
-  candidate: warp_t;
-begin
-  for offset: 0..WARPS-1 do
-    candidate := (round_robin + offset) % WARPS;
-    if NeedsRefill(candidate) then
-      return candidate;
-    end;
-  end;
-  error "no warp needs a refill";
-end;
-
 function GrantPending(s: slot_t): boolean;
 begin
   return exists k: stage_t do grants[k].valid & grants[k].slot = s end;
@@ -363,11 +356,26 @@ begin
   return exists k: COMMIT_AGE..QUAD_AGES do quads[k].valid & commits[k] & quads[k].slot = s end;
 end;
 
+-- The oldest slot of the warp is complete as the pick sees it. A slot in the
+-- allocation register has no tracker state yet.
+function OldestCompleteSeen(w: warp_t): boolean;
+var
+  s: slot_t;
+begin
+  if picks_due[w].count = 0 then
+    return false;
+  end;
+  s := picks_due[w].entries[0];
+  if alloc_register.valid & alloc_register.slot = s then
+    return false;
+  end;
+  return CompleteSeen(s);
+end;
+
 -- True when the pipeline holds or starts any work in this cycle
 function Active(): boolean;
 begin
   return alloc_register.valid | allocated_register.valid | done.valid | refill.valid | PickFor(0) > 0 |
-         (exists w: warp_t do NeedsRefill(w) end) |
          (exists k: stage_t do grants[k].valid end) |
          (exists k: age_t do quads[k].valid end);
 end;
@@ -498,7 +506,6 @@ ruleset alloc_choice: alloc_choice_t; quad_choice: quad_choice_t; pick_choice: p
     pick_last: boolean;
     pick_grant: grant_t;
     refill_issue: boolean;
-    refill_warp: warp_t;
     refill_next: refill_t;
     fetch_slot: slot_t;
     landing: refill_t;
@@ -506,6 +513,10 @@ ruleset alloc_choice: alloc_choice_t; quad_choice: quad_choice_t; pick_choice: p
     release: grant_t;
     write: quad_stage_t;
     bypass: boolean;
+    late_bypass: boolean;
+    list_empty: boolean;
+    buffer_full: boolean;
+    pops: boolean;
     new_slot: slot_t;
     new_warp: warp_t;
     placed: boolean;
@@ -579,10 +590,21 @@ ruleset alloc_choice: alloc_choice_t; quad_choice: quad_choice_t; pick_choice: p
       undefine pick_grant.read;
     end;
 
-    -- choose a refill read for the metadata memory
-    refill_issue := exists w: warp_t do NeedsRefill(w) end;
-    if refill_issue then
-      refill_warp := RefillWarp();
+    -- The pick that pops a warp with a queued slot also issues its refill read.
+    refill_issue := pick_valid & pick_last & fetch[pick_warp].valid;
+
+    -- Place the allocation from the cycle-start state of its warp. A full
+    -- buffer that pops now takes the slot one cycle late through the fill stage.
+    bypass := false;
+    late_bypass := false;
+    if alloc_register.valid then
+      new_warp := alloc_register.warp;
+      list_empty := !fetch[new_warp].valid;
+      buffer_full := BufferEntries(new_warp) = 2 | (BufferEntries(new_warp) = 1 & FillLands(new_warp));
+      pops := pick_valid & pick_last & pick_warp = new_warp;
+      bypass := list_empty & BufferEntries(new_warp) <= 1 & !FillLands(new_warp);
+      late_bypass := list_empty & buffer_full & pops;
+      assert !(late_bypass & refill_issue) "refill and late bypass meet in the fill stage";
     end;
 
     -- record the collisions that the checks must reach
@@ -596,8 +618,12 @@ ruleset alloc_choice: alloc_choice_t; quad_choice: quad_choice_t; pick_choice: p
       pick_valid & !pick_grant.read & count[pick_warp] >= 2;
     cover "refill lands in the cycle that pops its warp head"
       refill.valid & pick_valid & pick_last & pick_warp = refill.warp;
-    cover "allocation links behind a head that is popped in the same cycle"
-      alloc_register.valid & pick_valid & pick_last & pick_warp = alloc_register.warp & count[pick_warp] = 1;
+    cover "allocation bypasses into a warp whose head is popped in the same cycle"
+      bypass & pops;
+    cover "late bypass through the fill stage"
+      late_bypass;
+    cover "allocation appended behind a full head buffer"
+      alloc_register.valid & !bypass & !late_bypass & list_empty;
     cover "three slots queued in one warp"
       exists w: warp_t do count[w] = SLOTS end;
     cover "duplicate checked in the cycle after its original"
@@ -701,17 +727,17 @@ ruleset alloc_choice: alloc_choice_t; quad_choice: quad_choice_t; pick_choice: p
 
     -- issue a refill read, which sees the memory before this cycle's write
     if refill_issue then
-      fetch_slot := fetch[refill_warp].slot;
+      fetch_slot := fetch[pick_warp].slot;
       assert !isundefined(metadata[fetch_slot].registers) "refill read of metadata that is not written";
       refill_next.valid := true;
-      refill_next.warp := refill_warp;
+      refill_next.warp := pick_warp;
       refill_next.slot := fetch_slot;
       refill_next.metadata := metadata[fetch_slot];
-      if fetch_slot = tail[refill_warp] then
-        fetch[refill_warp].valid := false;
-        undefine fetch[refill_warp].slot;
+      if fetch_slot = tail[pick_warp] then
+        fetch[pick_warp].valid := false;
+        undefine fetch[pick_warp].slot;
       else
-        fetch[refill_warp].slot := next_slot[fetch_slot];
+        fetch[pick_warp].slot := next_slot[fetch_slot];
       end;
     else
       refill_next.valid := false;
@@ -734,14 +760,24 @@ ruleset alloc_choice: alloc_choice_t; quad_choice: quad_choice_t; pick_choice: p
       tracker[new_slot].complete := !AnyLane(KindLanes(alloc_register.kind));
       metadata[new_slot] := KindMetadata(alloc_register.kind);
 
-      -- bypass the memory only for a warp with no slot queued
-      bypass := count[new_warp] = 0;
-      cover "allocation bypasses the memory into an empty warp" bypass;
+      -- bypass into the first free entry, take the fill stage, or link behind the tail
+      cover "allocation bypasses the memory into an empty warp" bypass & count[new_warp] = 0;
       if bypass then
-        assert !head[new_warp][0].valid "bypass into an occupied head buffer";
-        head[new_warp][0].valid := true;
-        head[new_warp][0].slot := new_slot;
-        head[new_warp][0].metadata := KindMetadata(alloc_register.kind);
+        placed := false;
+        for i: buffer_index_t do
+          if !placed & !head[new_warp][i].valid then
+            head[new_warp][i].valid := true;
+            head[new_warp][i].slot := new_slot;
+            head[new_warp][i].metadata := KindMetadata(alloc_register.kind);
+            placed := true;
+          end;
+        end;
+        assert placed "bypass into a full head buffer";
+      elsif late_bypass then
+        refill.valid := true;
+        refill.warp := new_warp;
+        refill.slot := new_slot;
+        refill.metadata := KindMetadata(alloc_register.kind);
       else
         next_slot[tail[new_warp]] := new_slot;
         if !fetch[new_warp].valid then
@@ -844,3 +880,10 @@ invariant "a pending read refers to a held slot"
 invariant "the free list matches ownership"
   forall s: slot_t do free[s] = !owned[s] end;
 
+invariant "a warp with a queued slot holds two entries, counting a fill in flight"
+  forall w: warp_t do !fetch[w].valid | HeldEntries(w) = 2 end;
+
+invariant "a complete oldest slot is at its warp's head"
+  forall w: warp_t do
+    !OldestCompleteSeen(w) | (head[w][0].valid & head[w][0].slot = picks_due[w].entries[0])
+  end;
