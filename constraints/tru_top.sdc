@@ -28,11 +28,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# The SRAM macros have a typical view only, so they get 10% at every corner.
+# The SRAM macros have a typical view only, so their delays and their setup and hold
+# checks get 10% at every corner. The check derate lengthens setup and hold alike.
 set macro_cells [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeregfile_64x64}]
 if {[llength $macro_cells]} {
   set_timing_derate -early 0.90 -cell_delay $macro_cells
   set_timing_derate -late 1.10 -cell_delay $macro_cells
+  set_timing_derate -early 1.10 -cell_check $macro_cells
+  set_timing_derate -late 1.10 -cell_check $macro_cells
 }
 
 # Hold the scan enable for the mode

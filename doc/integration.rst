@@ -289,8 +289,8 @@ shift on ``clk`` and bit 7 on ``aclk``, both at 100 MHz in the shift mode. Hold
 Estimates
 =========
 
-The SRAM macros have abstract views only, with typical-corner Liberty that sign-off
-derates by 10%. Every figure that rests on them is an estimate: timing through the
+The SRAM macros have abstract views only, with typical-corner Liberty whose delays and
+setup and hold checks the constraints derate by 10%. Every figure that rests on them is an estimate: timing through the
 macros, macro power (1.5 mW per 128x64, 1.0 mW per 64x64 at full rate), the IR drop
 that includes that power, and the block's power. The README gives the measured figures
 and the sign-off status.
