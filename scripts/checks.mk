@@ -79,7 +79,9 @@ tru_drain.reset_x_fault tru_top.reset_x_fault: %.reset_x_fault:
 	$(call run_fault,$*,reset_x_fault_$(CHECK_STAGE),scripts/reset_x.sh $* --stage $(CHECK_STAGE) --drop-reset)
 
 # Flat timing and flat clock figures across both levels
-FLAT_NETLISTS := $(if $(filter final synth,$(CHECK_STAGE)),,$(foreach level,$(LEVELS),$(BUILD)/checks/$(level)/$(CHECK_STAGE).v))
+# The final stage reads netlists that the flow or the sign-off run wrote, the routing stage
+# the netlists written from its databases.
+FLAT_NETLISTS := $(if $(filter route,$(CHECK_STAGE)),$(foreach level,$(LEVELS),$(BUILD)/checks/$(level)/route.v))
 
 define flat_checks
 .PHONY: flat_clock
@@ -102,9 +104,15 @@ BUDGET_RUN ?= the flat timing and port path runs of commit $(shell git rev-parse
 budget_tables:
 	python3 scripts/budget_tables.py $(BUILD)/checks/tru_top "$(BUDGET_RUN)" doc/specification.rst
 
-# Missing parasitics must fail flat timing
+# Another level's parasitics must fail flat timing
 flat_sta_fault: $(FLAT_NETLISTS)
-	$(call run_fault,tru_top,flat_sta_fault_$(CHECK_STAGE),STAGE=$(CHECK_STAGE) CORNER=slow MODE=func SPEF_DIR=$(BUILD)/checks/no_parasitics $(STA_RUN) scripts/flat_sta.tcl)
+	$(call run_fault,tru_top,flat_sta_fault_$(CHECK_STAGE),STAGE=$(CHECK_STAGE) CORNER=slow MODE=func DAMAGE_PARASITICS=1 $(STA_RUN) scripts/flat_sta.tcl)
+
+# Flat timing and the clock report on small netlists with matching and mismatched
+# parasitics, no build needed
+.PHONY: flat_sta_cases
+flat_sta_cases:
+	STA="$(STA)" OPENROAD="$(OPENROAD)" bash tests/cases/flat_parasitics/run.sh
 
 checks: $(foreach level,$(LEVELS),$(level).scan_shift $(level).reset_x $(level).design_metrics $(level).clock_report) flat_sta flat_clock
 checks_faults: $(foreach level,$(LEVELS),$(level).scan_shift_fault $(level).design_metrics_fault $(level).clock_report_fault) tru_drain.reset_x_fault tru_top.reset_x_fault flat_sta_fault

@@ -47,6 +47,9 @@ step stage_restart bash scripts/stage_restart_test.sh
 # the ECO stage runs its sessions one after another
 step eco_sessions bash scripts/eco_sessions_test.sh
 
+# flat timing and the clock report pick and check their parasitics
+step flat_sta_cases make flat_sta_cases
+
 # synthesis of every level, placement of the return-buffer partition
 step synthesis make synth THREADS="$THREADS"
 step rbuf_place make tru_rbuf.place THREADS="$THREADS"

@@ -103,14 +103,35 @@ if {$flat} {
   set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : [file join [file dirname $script_dir] constraints $level.sdc]}]
   read_sdc $sdc_file
 
-  # Use the sign-off parasitics of a routed database, estimates before routing
-  set spef $build/signoff/$level/parasitics/[dict get {slow SS fast FF} $corner].spef
+  # Read the extraction of the final database, estimates before routing
+  # Only final.odb has an extraction that is known to belong to it, so another database
+  # given at the final stage fails. When no extraction is read the figures below still
+  # come out, on placement estimates, under the failed item.
   if {$stage eq "final"} {
-    if {[file exists $spef]} {
-      read_spef $spef
+    set load_failures {}
+    set message_prefix clock_report
+    source [file join $script_dir parasitics.tcl]
+    if {[file normalize $database] ne [file normalize $level_dir/final.odb]} {
+      report_item parasitics 0 "no extraction is known to belong to $database, only to $level_dir/final.odb"
+      finish
+    }
+    if {[catch {level_sources $level final [dict get {slow SS fast FF} $corner]} sources]} {
+      report_item parasitics 0 "$sources, so no parasitics were read"
+      finish
+    }
+    lassign $sources netlist spef source
+    puts "clock_report: parasitics of $level from $source"
+    if {[read_level_parasitics $spef $level]} {
+      check_annotation
     } else {
-      report_item parasitics 0 "$spef is missing, figures below use placement estimates"
       estimate_parasitics -placement
+      puts "note: parasitics estimated from placement, since no extraction was read"
+    }
+    foreach failure $load_failures {
+      report_item parasitics 0 $failure
+    }
+    if {![llength $load_failures]} {
+      report_item parasitics 1 "$spef read without warnings, with every loaded net annotated"
     }
   } else {
     estimate_parasitics -placement

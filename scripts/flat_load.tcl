@@ -14,48 +14,45 @@ if {![dict exists $spef_corners $corner] || $mode ni {func shift}} {
   exit 1
 }
 set spef_corner [dict get $spef_corners $corner]
-set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$build/signoff"}]
+
+# Time the routing and final stages only, whose databases have an extraction beside them
+if {$stage ni {route final}} {
+  puts "FAIL setup: flat timing needs extracted parasitics and runs on the route and final stages, not $stage"
+  exit 1
+}
 set partition_instances {u_rbuf0 tru_rbuf u_rbuf1 tru_rbuf u_rbuf2 tru_rbuf u_rbuf3 tru_rbuf u_drain tru_drain}
 set load_failures {}
-
-# Return a level's netlist at the chosen stage
-# The sign-off run's netlist serves the final stage unless the flow's database is newer.
-# Other stages use the netlist that write_netlist.tcl wrote under build/checks.
-proc stage_netlist {level} {
-  global build stage
-  set signoff_netlist $build/signoff/$level/layout/final.v
-  set database $build/$level/$stage.odb
-  if {$stage eq "synth"} {
-    set netlist $build/$level/synth.v
-  } elseif {$stage eq "final" && [file exists $signoff_netlist]
-            && (![file exists $database] || [file mtime $signoff_netlist] >= [file mtime $database])} {
-    set netlist $signoff_netlist
-  } else {
-    set netlist $build/checks/$level/$stage.v
-  }
-  if {![file exists $netlist]} {
-    puts "FAIL netlist: $netlist is missing"
-    exit 1
-  }
-  # A written netlist older than its database is another build's
-  if {$stage ne "synth" && [file exists $database] && [file mtime $netlist] < [file mtime $database]} {
-    puts "FAIL netlist: $netlist is older than $database"
-    exit 1
-  }
-  return $netlist
-}
+set message_prefix flat
+source [file join $script_dir parasitics.tcl]
 
 # Read the cells and the three netlists
 puts "flat: $corner corner, $mode mode, $stage netlists"
 # Silence the kit's Liberty warning about timing groups on outputs
 suppress_msg 1212
 read_platform_liberty $corner
+set level_spefs [dict create]
 foreach netlist_level {tru_rbuf tru_drain tru_top} {
-  set netlist [stage_netlist $netlist_level]
+  if {[catch {level_sources $netlist_level $stage $spef_corner} sources]} {
+    puts "FAIL netlist: $sources"
+    exit 1
+  }
+  lassign $sources netlist spef source
+  if {![file exists $netlist]} {
+    puts "FAIL netlist: $netlist is missing"
+    exit 1
+  }
+  puts "flat: $netlist_level from $source"
   puts "flat: reading $netlist"
   read_verilog $netlist
+  dict set level_spefs $netlist_level $spef
 }
 link_design tru_top
+
+# Give the drain the return buffer's parasitics in the damaged copy
+if {[info exists ::env(DAMAGE_PARASITICS)] && $::env(DAMAGE_PARASITICS)} {
+  dict set level_spefs tru_drain [dict get $level_spefs tru_rbuf]
+  puts "flat: damaged copy, u_drain gets the return buffer's parasitics"
+}
 
 # Read the constraints with the tree built
 # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the shift
@@ -66,23 +63,16 @@ set ::env(SIGNOFF_MODE) $mode
 if {$mode eq "shift"} {
   set ::env(FREE_SCAN_ENABLE) 1
 }
-read_sdc [file join [file dirname $script_dir] constraints tru_top.sdc]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : [file join [file dirname $script_dir] constraints tru_top.sdc]}]
+puts "flat: reading $sdc_file"
+read_sdc $sdc_file
 
 # Read the parasitics, the top's first, then each partition copy under its instance
 # The SDC comes first, because a load set after the parasitics is timed wrongly.
-set spef $spef_dir/tru_top/parasitics/$spef_corner.spef
-if {[file exists $spef]} {
-  puts "flat: reading $spef"
-  read_spef $spef
-} else {
-  lappend load_failures "no parasitics $spef"
-}
+read_level_parasitics [dict get $level_spefs tru_top] tru_top
 foreach {instance partition} $partition_instances {
-  set spef $spef_dir/$partition/parasitics/$spef_corner.spef
-  if {[file exists $spef]} {
-    puts "flat: reading $spef for $instance"
-    read_spef -path $instance $spef
-  } else {
-    lappend load_failures "no parasitics $spef for $instance"
-  }
+  read_level_parasitics [dict get $level_spefs $partition] $partition $instance
 }
+
+# Check that every loaded net has parasitics from end to end
+check_annotation
