@@ -368,12 +368,14 @@ if {$level eq "tru_top"} {
 # built from release 1.2's routed database, the repair put an HB4xp67 at the
 # alloc_fmt[0] input for the hold of format_error, ahead of the branch to
 # metadata_word[16] as well; sign-off read that register's setup at SS at
-# -1.2 ps. So each delay cell that this repair inserted and that sees less
-# setup slack than the ECO's setup margin, with scan_en at 0, is taken out
-# again (there: hold9100 at 19.3 ps). The mending step below then puts a
-# delay beside the pin that needs it, or up its buffer chain only as far as
-# 70 ps of setup slack remain; there it went in front of format_error, and
-# sign-off read the metadata register at +117.7 ps.
+# -1.2 ps. So each delay cell that this repair inserted is taken out again
+# when, with scan_en at 0, its path has less setup slack than the ECO's setup
+# margin plus 25 ps. The cell is unrouted when it is read, and sign-off read
+# such paths 20.5 and 22.0 ps worse than the ECO did on two builds of the
+# drain (hold9100 and hold9252 at alloc_fmt[0]). The mending step below then
+# puts a delay beside the pin that needs it, or up its buffer chain only as
+# far as 70 ps of setup slack remain; there it went in front of format_error,
+# and sign-off read the metadata register at +117.7 ps.
 proc take_back_hold_cells {cells_before margin} {
   set block [ord::get_db_block]
   set_case_analysis 0 [get_ports scan_en]
@@ -411,7 +413,7 @@ if {$level ne "tru_top"} {
     dict set cells_before_hold [$inst getName] 1
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 10 -verbose
-  take_back_hold_cells $cells_before_hold $setup_margin
+  take_back_hold_cells $cells_before_hold [expr {$setup_margin + 25}]
 }
 
 # Mend the hold endpoints that repair left
