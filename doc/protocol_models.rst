@@ -688,8 +688,7 @@ last register appears on ``rf_wr_*``. The expected outcomes follow the
    * - adjacent duplicate (message_duplicate_accepted)
      - Allocate S with ``alloc_lanes`` 32'h0000000F. Offer quad 0 of S with data X in
        cycle a and again with data Y in a+1.
-     - Y dropped with ERRORS bit 3 and ``ev_error[3]`` pulsed once. The register
-       carries X.
+     - Y dropped with ERRORS bit 3, QUADS_DROPPED 1. The register carries X.
    * - quad around allocation (rule 3, pipeline_macro_write_three_cycles_late)
      - Let an earlier instruction leave data W in slot S and retire. With ``alloc_slot``
        showing S, offer quad 0 of S with data Z in cycle t-1. Allocate S in cycle t

@@ -335,86 +335,617 @@
                     retired_after - retired_before));
   endtask
 
-  // Pick the only slot of the warp while the next warp takes a slot with nothing to write behind an
-  // incomplete one. The offset sweeps that allocation across the pick, so the emptied warp must not
-  // become ready from the other warp's push, whatever the cycle of the pick.
-  task automatic check_last_pick_beside_push(input int warp, input int offset);
-    int other;
-    tru_request waiting;
-    longint start;
+  // A step of a directed case in cycle t+offset. An allocation step offers a quad of its own slot in the
+  // same cycle when quad is 0 or more. A quad step offers a quad for the slot of label, or for slot when
+  // label is -1.
+  typedef struct {
+    int offset;
+    int label;
+    bit allocate;
+    alloc_item_t item;
+    int want_slot;
+    bit wait_offer;
+    int slot;
+    int quad;
+    logic [511:0] data;
+  } case_step_t;
 
-    other = (warp + 1) % WARPS;
-    allocate_now(make_item(other, 8'($urandom), 4'h1, FMT_FP32, 32'h0000000F, 0, 1), waiting);
-    wait_cycles(4);
+  // a register write of a directed case in cycle t+offset
+  typedef struct {
+    int warp;
+    logic [7:0] number;
+    int offset;
+  } case_write_t;
 
-    // allocate the lone slot with its quad in the same cycle
-    alloc_manual = 1;
-    quad_manual = 1;
-    @(core_drive_event);
-    check(alloc_ready, "order: no slot offered to the last pick case");
-    alloc_valid = 1'b1;
-    alloc_warp = 4'(warp);
-    alloc_dst = 8'($urandom);
-    alloc_chmask = 4'h1;
-    alloc_fmt = 2'd0;
-    alloc_lanes = 32'h0000000F;
-    qr_valid = 1'b1;
-    qr_slot = alloc_slot;
-    qr_quad = 3'd0;
-    qr_data = tru_stimulus::random_quad();
-    repeat (offset) begin
-      @(core_drive_event);
-      alloc_valid = 1'b0;
-      qr_valid = 1'b0;
-    end
+  localparam int CASE_LABELS = 8;
 
-    // allocate the empty slot to the other warp, behind its incomplete slot
-    check(alloc_ready, "order: no slot offered to the empty slot of the last pick case");
-    alloc_valid = 1'b1;
-    alloc_warp = 4'(other);
-    alloc_dst = 8'($urandom);
-    alloc_chmask = 4'h1;
-    alloc_fmt = 2'd0;
-    alloc_lanes = 32'h0;
-    qr_valid = 1'b0;
-    @(core_drive_event);
-    alloc_valid = 1'b0;
-    alloc_manual = 0;
-    quad_manual = 0;
-    wait_cycles(4);
-    release_held(waiting);
+  string case_name;
+  case_step_t case_steps [$];
+  case_write_t case_expected [$];
+  case_write_t case_seen [$];
+  logic [1023:0] case_seen_data [$];
+  int case_offered [$];
+  int case_slot [CASE_LABELS];
+  int case_alloc_offset [CASE_LABELS];
+  longint case_start;
+  longint case_failures;
+  longint case_retired;
+  bit case_counts_errors;
+  logic [4:0] case_errors;
+  longint case_accepted;
+  longint case_dropped;
 
-    // wait until every slot of the case has been written
-    start = cycle;
-    while ((pool_request.size() > 0 || model.pending_writes() > 0) && cycle - start < 200)
-      wait_cycles(1);
-    check(!waiting.pending() && model.pending_writes() == 0,
-          $sformatf("order: warp %0d, empty slot allocated %0d cycles after the last quad, writes not all shown", warp,
-                    offset));
-    wait_cycles(8);
+  function automatic longint failures_so_far();
+    return failures + watch_failures + model.failures;
+  endfunction
+
+  // start a case in an idle unit, with no steps and no expected writes
+  task automatic case_begin(input string name);
+    case_name = name;
+    case_steps.delete();
+    case_expected.delete();
+    case_failures = failures_so_far();
+    case_counts_errors = 0;
+    $display("[%0d] %s", cycle, name);
+    read_counter(CNT_SLOTS_RETIRED, case_retired);
   endtask
 
-  task automatic allocate_across_refill(input int warp, input int offset);
-    tru_request queued [3];
-    tru_request last;
-    longint start;
+  function automatic void case_allocate(int offset, int label, alloc_item_t item, int quad);
+    case_step_t step;
 
-    for (int index = 0; index < 3; index++)
-      allocate_now(make_item(warp, 8'($urandom), 4'h1 << $urandom_range(3), FMT_FP32, 32'h0000000F, 0, 1),
-                   queued[index]);
-    wait_cycles(4);
-    release_held(queued[0]);
-    wait_cycles(offset);
-    allocate_now(make_item(warp, 8'($urandom), 4'h3, FMT_FP16, 32'h000000F0, 0, 1), last);
+    step.offset = offset;
+    step.label = label;
+    step.allocate = 1;
+    step.item = item;
+    step.want_slot = -1;
+    step.wait_offer = 0;
+    step.slot = -1;
+    step.quad = quad;
+    step.data = tru_stimulus::random_quad();
+    case_steps.push_back(step);
+  endfunction
+
+  // the last allocation must receive slot, and with wait_offer it waits until alloc_slot shows it
+  function automatic void case_want_slot(int slot, bit wait_offer);
+    case_step_t step;
+
+    step = case_steps.pop_back();
+    step.want_slot = slot;
+    step.wait_offer = wait_offer;
+    case_steps.push_back(step);
+  endfunction
+
+  function automatic void case_quad(int offset, int label, int quad);
+    case_step_t step;
+
+    step.offset = offset;
+    step.label = label;
+    step.allocate = 0;
+    step.want_slot = -1;
+    step.wait_offer = 0;
+    step.slot = -1;
+    step.quad = quad;
+    step.data = tru_stimulus::random_quad();
+    case_steps.push_back(step);
+  endfunction
+
+  function automatic void case_quad_slot(int offset, int slot, int quad);
+    case_quad(offset, -1, quad);
+    case_steps[case_steps.size() - 1].slot = slot;
+  endfunction
+
+  function automatic void case_write(int warp, logic [7:0] number, int offset);
+    case_write_t write;
+
+    write.warp = warp;
+    write.number = number;
+    write.offset = offset;
+    case_expected.push_back(write);
+  endfunction
+
+  // ERRORS and the quad counters at the end of a case that begins with both cleared
+  function automatic void case_expect_errors(logic [4:0] errors, longint accepted, longint dropped);
+    case_counts_errors = 1;
+    case_errors = errors;
+    case_accepted = accepted;
+    case_dropped = dropped;
+  endfunction
+
+  // FP32 with two channels and one quad, as most cases use
+  function automatic alloc_item_t pair_item(int warp, logic [7:0] dst, logic [31:0] lanes);
+    return make_item(warp, dst, 4'h3, FMT_FP32, lanes, 0, 0);
+  endfunction
+
+  // drive the steps from cycle t on
+  task automatic drive_case();
+    bit fired [$];
+    int remaining;
+    int offset;
+    int slot;
+    case_step_t step;
+
+    for (int label = 0; label < CASE_LABELS; label++) begin
+      case_slot[label] = -1;
+      case_alloc_offset[label] = -1;
+    end
+    foreach (case_steps[index])
+      fired.push_back(0);
+    remaining = case_steps.size();
+    offset = 0;
+    @(core_drive_event);
+    case_start = cycle;
+    while (remaining > 0) begin
+      alloc_valid = 1'b0;
+      qr_valid = 1'b0;
+      foreach (case_steps[index]) begin
+        step = case_steps[index];
+        if (fired[index] || step.offset > offset)
+          continue;
+        if (step.allocate && step.wait_offer && !(alloc_ready && int'(alloc_slot) == step.want_slot) &&
+            offset < step.offset + 100)
+          continue;
+        fired[index] = 1;
+        remaining--;
+
+        // allocation, with its quad when it has one
+        if (step.allocate) begin
+          check(alloc_ready && (step.want_slot < 0 || int'(alloc_slot) == step.want_slot),
+                $sformatf("%s: allocation in t+%0d found alloc_ready %b and alloc_slot %0d, slot %0d expected", case_name,
+                          offset, alloc_ready, alloc_slot, step.want_slot));
+          alloc_valid = 1'b1;
+          alloc_warp = 4'(step.item.warp);
+          alloc_dst = step.item.dst;
+          alloc_chmask = step.item.chmask;
+          alloc_fmt = 2'(step.item.format);
+          alloc_lanes = step.item.lanes;
+          case_slot[step.label] = int'(alloc_slot);
+          case_alloc_offset[step.label] = offset;
+          slot = int'(alloc_slot);
+        end else begin
+          slot = step.label >= 0 ? case_slot[step.label] : step.slot;
+          check(slot >= 0, $sformatf("%s: quad in t+%0d for a slot not yet allocated", case_name, offset));
+        end
+        if (step.quad >= 0 && slot >= 0) begin
+          qr_valid = 1'b1;
+          qr_slot = 6'(slot);
+          qr_quad = 3'(step.quad);
+          qr_data = step.data;
+        end
+      end
+      @(core_drive_event);
+      offset++;
+    end
+    alloc_valid = 1'b0;
+    qr_valid = 1'b0;
+    alloc_manual = 0;
+    quad_manual = 0;
+  endtask
+
+  // record the register writes and alloc_slot from cycle t to t+span
+  task automatic watch_case(input int span);
+    case_write_t write;
+
+    case_seen.delete();
+    case_seen_data.delete();
+    case_offered.delete();
+    @(core_drive_event);
+    while (case_offered.size() <= span) begin
+      @(core_sample_event);
+      case_offered.push_back(alloc_ready ? int'(alloc_slot) : -1);
+      if (rf_wr_valid) begin
+        write.warp = int'(rf_wr_warp);
+        write.number = rf_wr_reg;
+        write.offset = int'(cycle - case_start);
+        case_seen.push_back(write);
+        case_seen_data.push_back(rf_wr_data);
+      end
+    end
+  endtask
+
+  task automatic run_case(input int span);
+    alloc_manual = 1;
+    quad_manual = 1;
+    fork
+      drive_case();
+      watch_case(span);
+    join
+  endtask
+
+  function automatic string write_text(case_write_t write);
+    return $sformatf("warp %0d reg %0d in t+%0d", write.warp, write.number, write.offset);
+  endfunction
+
+  // the writes seen against the expected ones, in order and in their cycles
+  function automatic void check_case_writes();
+    int differ;
+    string text;
+
+    differ = -1;
+    foreach (case_expected[index])
+      if (differ < 0 && (index >= case_seen.size() || case_seen[index].warp != case_expected[index].warp ||
+                         case_seen[index].number != case_expected[index].number ||
+                         case_seen[index].offset != case_expected[index].offset))
+        differ = index;
+    if (differ < 0 && case_seen.size() > case_expected.size())
+      differ = case_expected.size();
+    if (differ < 0)
+      return;
+    text = "";
+    foreach (case_seen[index])
+      text = {text, index == 0 ? "" : ", ", write_text(case_seen[index])};
+    check(0, $sformatf("%s: write %0d is %s, %s expected (%0d writes seen: %s)", case_name, differ + 1,
+                       differ < case_seen.size() ? write_text(case_seen[differ]) : "missing",
+                       differ < case_expected.size() ? write_text(case_expected[differ]) : "none", case_seen.size(),
+                       text == "" ? "none" : text));
+  endfunction
+
+  // alloc_slot shows slot in every cycle from t+first to t+last
+  function automatic void check_offered(int first, int last, int slot);
+    for (int offset = first; offset <= last; offset++)
+      if (offset >= case_offered.size() || case_offered[offset] != slot) begin
+        check(0, $sformatf("%s: alloc_slot %0d in t+%0d, %0d expected from t+%0d to t+%0d", case_name,
+                           offset < case_offered.size() ? case_offered[offset] : -1, offset, slot, first, last));
+        return;
+      end
+  endfunction
+
+  // lanes of one quad in the write carry one channel of the quad data
+  function automatic void check_lanes(int write, int quad, logic [511:0] texels, int channel, string what);
+    logic [31:0] value;
+
+    if (write >= case_seen_data.size()) begin
+      check(0, $sformatf("%s: no write %0d to compare with %s", case_name, write, what));
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      value = case_seen_data[write][32*(4*quad + lane) +: 32];
+      check(value == texels[128*lane + 32*channel +: 32],
+            $sformatf("%s: lane %0d carries %h, %h of %s expected", case_name, 4*quad + lane, value,
+                      texels[128*lane + 32*channel +: 32], what));
+    end
+  endfunction
+
+  // wait for an idle unit, then every slot of the case must have retired and be free again
+  task automatic case_end();
+    longint retired;
+    longint value;
+    int slots;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+
+    wait_idle(case_name);
+    slots = 0;
+    foreach (case_steps[index])
+      if (case_steps[index].allocate)
+        slots++;
+    read_counter(CNT_SLOTS_RETIRED, retired);
+    check(retired == case_retired + slots, $sformatf("%s: SLOTS_RETIRED rose by %0d, %0d expected", case_name,
+                                                     retired - case_retired, slots));
+    axi_read(ADDR_STATUS, data, response, ok);
+    check(ok && data[6:0] == 7'(SLOTS), $sformatf("%s: STATUS %h, every slot free expected", case_name, data));
+    if (case_counts_errors) begin
+      axi_expect(ADDR_ERRORS, {27'd0, case_errors}, RESP_OKAY, case_name);
+      read_counter(CNT_QUADS_ACCEPTED, value);
+      check(value == case_accepted, $sformatf("%s: QUADS_ACCEPTED %0d, %0d expected", case_name, value, case_accepted));
+      read_counter(CNT_QUADS_DROPPED, value);
+      check(value == case_dropped, $sformatf("%s: QUADS_DROPPED %0d, %0d expected", case_name, value, case_dropped));
+    end
+    $display("[%0d] %s: %0d failures", cycle, case_name, failures_so_far() - case_failures);
+  endtask
+
+  // The next-slot table is not reset. Link slot 2 to slot 4 first, because a fill that ignored the link
+  // register would otherwise still find the link from 2 to 3 of an earlier run and read the right slot.
+  task automatic set_stale_link();
+    tru_request held [5];
+    int warps [5] = '{12, 12, 12, 13, 12};
+
+    for (int index = 0; index < 5; index++)
+      allocate_now(make_item(warps[index], 8'd0, 4'h1, FMT_FP32, 32'h0000000F, 0, 1), held[index]);
+    check(held[2].slot == 2 && held[4].slot == 4, $sformatf("order: slots %0d and %0d taken to link slot 2 to 4",
+                                                            held[2].slot, held[4].slot));
     release_held(null);
+    wait_idle("order stale link");
+  endtask
 
-    // wait until every slot of the case has been written
-    start = cycle;
-    while ((pool_request.size() > 0 || model.pending_writes() > 0) && cycle - start < 200)
-      wait_cycles(1);
-    check(!last.pending() && !queued[2].pending(),
-          $sformatf("order: warp %0d, allocation %0d cycles after the first quad, slots %0d and %0d not written",
-                    warp, offset, queued[2].slot, last.slot));
+  // A, C and D of warp 0 with one quad each and B with no lane, D allocated in t+d
+  task automatic fill_behind_fresh_link(input int d);
+    set_stale_link();
+    case_begin($sformatf("order: fill behind a fresh link, D in t+%0d", d));
+    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0), -1);
+    case_allocate(4, 2, pair_item(0, 8'd16, 32'h0000000F), 0);
+    case_allocate(d, 3, pair_item(0, 8'd24, 32'h0000000F), 0);
+    case_write(0, 8'd8, 16);
+    case_write(0, 8'd9, 17);
+    case_write(0, 8'd16, 20);
+    case_write(0, 8'd17, 21);
+    case_write(0, 8'd24, d + 16 > 22 ? d + 16 : 22);
+    case_write(0, 8'd25, d + 16 > 22 ? d + 17 : 23);
+    run_case(60);
+    check_case_writes();
+    case_end();
+  endtask
+
+  // A, B and C of warp 1, then D of warp 0 with its quad in t+d, in the cycle of warp 1's fill for d = 6
+  task automatic bypass_beside_fill(input int d);
+    case_begin($sformatf("order: bypass beside another warp's fill, D in t+%0d", d));
+    case_allocate(0, 0, pair_item(1, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(1, 8'd12, 32'h0000000F), -1);
+    case_allocate(5, 2, pair_item(1, 8'd16, 32'h0000000F), -1);
+    case_allocate(d, 3, pair_item(0, 8'd24, 32'h0000000F), 0);
+
+    // offer B and C late enough that warp 1 is not eligible beside D
+    case_quad(d + 2, 1, 0);
+    case_quad(d + 3, 2, 0);
+    case_write(1, 8'd8, 16);
+    case_write(1, 8'd9, 17);
+    case_write(0, 8'd24, d + 16);
+    case_write(0, 8'd25, d + 17);
+    case_write(1, 8'd12, d + 18);
+    case_write(1, 8'd13, d + 19);
+    case_write(1, 8'd16, d + 20);
+    case_write(1, 8'd17, d + 21);
+    run_case(60);
+    check_case_writes();
+    case_end();
+  endtask
+
+  // A, B, C and D of warp 0, C taking the late bypass in t+6 and D allocated in t+d behind it
+  task automatic allocation_behind_late_bypass(input int d);
+    case_begin($sformatf("order: allocation behind a late bypass, D in t+%0d", d));
+    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0000000F), -1);
+    case_allocate(5, 2, pair_item(0, 8'd16, 32'h0000000F), -1);
+    case_allocate(d, 3, pair_item(0, 8'd20, 32'h0000000F), -1);
+    case_quad(20, 1, 0);
+    case_quad(21, 2, 0);
+    case_quad(22, 3, 0);
+    case_write(0, 8'd8, 16);
+    case_write(0, 8'd9, 17);
+    case_write(0, 8'd12, 36);
+    case_write(0, 8'd13, 37);
+    case_write(0, 8'd16, 38);
+    case_write(0, 8'd17, 39);
+    case_write(0, 8'd20, 40);
+    case_write(0, 8'd21, 41);
+    run_case(70);
+    check_case_writes();
+    case_end();
+  endtask
+
+  // A and B of warp 0 fill its head buffer, C follows in t+c, each with its quad in its allocation cycle
+  task automatic allocation_to_full_buffer(input int c);
+    case_begin($sformatf("order: allocation to a full head buffer, C in t+%0d", c));
+    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0000000F), 0);
+    case_allocate(c, 2, pair_item(0, 8'd16, 32'h0000000F), 0);
+    case_write(0, 8'd8, 16);
+    case_write(0, 8'd9, 17);
+    case_write(0, 8'd12, 18);
+    case_write(0, 8'd13, 19);
+    case_write(0, 8'd16, c <= 4 ? 20 : c + 16);
+    case_write(0, 8'd17, c <= 4 ? 21 : c + 17);
+    run_case(60);
+    check_case_writes();
+    case_end();
+  endtask
+
+  // A and C of warp 0 around B with no lane, C's quad in t+q, and a later slot E of warp 0
+  task automatic completion_in_refill_read(input int q);
+    case_begin($sformatf("order: completion in the refill read cycle, C's quad in t+%0d", q));
+    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0), -1);
+    case_allocate(3, 2, pair_item(0, 8'd16, 32'h0000000F), -1);
+    case_quad(q, 2, 0);
+    case_allocate(40, 3, make_item(0, 8'd24, 4'h1, FMT_FP32, 32'h0000000F, 0, 0), 0);
+    case_write(0, 8'd8, 16);
+    case_write(0, 8'd9, 17);
+    case_write(0, 8'd16, q + 16);
+    case_write(0, 8'd17, q + 17);
+    case_write(0, 8'd24, 56);
+    run_case(80);
+    check_case_writes();
+    case_end();
+  endtask
+
+  // From reset, A and B of warp 1 with no lane in t and t+1, and one more allocation in t+7
+  task automatic two_slots_nothing_to_write();
+    start_unit();
+    watch_begin();
+    case_begin("order: two slots with nothing to write");
+    case_allocate(0, 0, make_item(1, 8'd8, 4'h1, FMT_FP32, 32'h0, 0, 0), -1);
+    case_want_slot(0, 0);
+    case_allocate(1, 1, make_item(1, 8'd9, 4'h1, FMT_FP32, 32'h0, 0, 0), -1);
+    case_want_slot(1, 0);
+    case_allocate(7, 2, make_item(1, 8'd10, 4'h1, FMT_FP32, 32'h0, 0, 0), -1);
+    case_want_slot(0, 0);
+    run_case(30);
+
+    // A picked in t+2 and B in t+3 are offered again in t+7 and t+8
+    check_offered(2, 6, 2);
+    check_offered(7, 7, 0);
+    check_offered(8, 8, 1);
+    check_case_writes();
+    case_end();
+  endtask
+
+  // From reset, A with one register and B with no lane, both of warp 0, and slot 0 taken again as soon
+  // as it is offered, which is before A's write
+  task automatic release_ahead_of_write();
+    start_unit();
+    watch_begin();
+    case_begin("order: release ahead of an earlier write");
+    case_allocate(0, 0, make_item(0, 8'd8, 4'h1, FMT_FP32, 32'h0000000F, 0, 0), -1);
+    case_want_slot(0, 0);
+    case_allocate(1, 1, make_item(0, 8'd9, 4'h1, FMT_FP32, 32'h0, 0, 0), -1);
+    case_want_slot(1, 0);
+    case_quad(2, 0, 0);
+    case_allocate(3, 2, make_item(0, 8'd16, 4'h1, FMT_FP32, 32'h0000000F, 0, 0), 0);
+    case_want_slot(0, 1);
+
+    // A's quad in a = t+2, so A is written in w = t+18 and slot 0 is offered from w-6
+    case_write(0, 8'd8, 18);
+    case_write(0, 8'd16, 28);
+    run_case(50);
+    check_offered(2, 11, 2);
+    check_offered(12, 12, 0);
+    check_offered(13, 13, 1);
+    check(case_alloc_offset[2] == 12, $sformatf("%s: slot 0 taken again in t+%0d, t+12 expected", case_name,
+                                                case_alloc_offset[2]));
+    check_case_writes();
+    case_end();
+  endtask
+
+  // one slot of warp 0 with one register and one quad, lanes 32'h0000000F
+  function automatic alloc_item_t single_item(int warp);
+    return make_item(warp, 8'd8, 4'h1, FMT_FP32, 32'h0000000F, 0, 0);
+  endfunction
+
+  // quad 1 of S with data X, then with data Y two cycles later
+  task automatic wrong_copy_first();
+    command(1, 1);
+    case_begin("errors: wrong copy first");
+    case_allocate(0, 0, make_item(0, 8'd8, 4'h1, FMT_FP32, 32'h000000F0, 0, 0), -1);
+    case_quad(1, 0, 1);
+    case_quad(3, 0, 1);
+    case_write(0, 8'd8, 17);
+    run_case(40);
+    check_case_writes();
+    check_lanes(0, 1, case_steps[1].data, 0, "X");
+    case_expect_errors(5'h08, 1, 1);
+    case_end();
+  endtask
+
+  // S used by warp 0, then taken again by warp 1, which gets X2 and then Y for quad 0
+  task automatic late_copy_after_reuse();
+    int slot;
+
+    command(1, 1);
+    case_begin("errors: late copy after reuse, warp 0");
+    case_allocate(0, 0, single_item(0), 0);
+    case_write(0, 8'd8, 16);
+    run_case(30);
+    check_case_writes();
+    slot = case_slot[0];
+    case_end();
+    case_begin("errors: late copy after reuse, warp 1");
+    case_allocate(0, 0, single_item(1), -1);
+    case_want_slot(slot, 0);
+    case_quad(1, 0, 0);
+    case_quad(2, 0, 0);
+    case_write(1, 8'd8, 17);
+    run_case(40);
+    check_case_writes();
+    check_lanes(0, 0, case_steps[1].data, 0, "X2");
+    case_expect_errors(5'h08, 2, 1);
+    case_end();
+  endtask
+
+  // quad 0 of S with data X in a and with data Y in a+1. The drain's single error pulse is seen at the
+  // ports as one count of QUADS_DROPPED.
+  task automatic adjacent_duplicate();
+    command(1, 1);
+    case_begin("errors: adjacent duplicate");
+    case_allocate(0, 0, single_item(0), -1);
+    case_quad(1, 0, 0);
+    case_quad(2, 0, 0);
+    case_write(0, 8'd8, 17);
+    run_case(40);
+    check_case_writes();
+    check_lanes(0, 0, case_steps[1].data, 0, "X");
+    case_expect_errors(5'h08, 1, 1);
+    case_end();
+  endtask
+
+  // W left in S by an earlier use, Z for S in t-1, S allocated with X in t
+  task automatic quad_around_allocation();
+    int slot;
+
+    case_begin("errors: quad around allocation, earlier use of S");
+    case_allocate(0, 0, single_item(0), 0);
+    case_write(0, 8'd8, 16);
+    run_case(30);
+    check_case_writes();
+    slot = case_slot[0];
+    case_end();
+    command(1, 1);
+    case_begin("errors: quad around allocation");
+    case_quad_slot(0, slot, 0);
+    case_allocate(1, 0, single_item(0), 0);
+    case_want_slot(slot, 0);
+    case_write(0, 8'd8, 17);
+    run_case(40);
+    check_offered(0, 0, slot);
+    check_case_writes();
+    check_lanes(0, 0, case_steps[1].data, 0, "X");
+    case_expect_errors(5'h02, 1, 1);
+    case_end();
+  endtask
+
+  // S with its quad in a, so that w = a+16, and a copy of the quad in w-11 (the pick) or w-10
+  task automatic release_boundary(input int copy_offset);
+    command(1, 1);
+    case_begin($sformatf("errors: release boundary, copy in w-%0d", 16 - copy_offset));
+    case_allocate(0, 0, single_item(0), 0);
+    case_want_slot(0, 0);
+    case_quad(copy_offset, 0, 0);
+    case_write(0, 8'd8, 16);
+    run_case(30);
+    check_case_writes();
+    check_offered(1, 9, 1);
+    check_offered(10, 10, 0);
+    case_expect_errors(copy_offset == 5 ? 5'h08 : 5'h02, 1, 1);
+    case_end();
+  endtask
+
+  // A with no channel of warp 0 ahead of B, every bank busy until 40 cycles after the last quad
+  task automatic empty_mask_at_head(input bit no_lanes);
+    int last_quad;
+    int free_offset;
+    longint start;
+    longint value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+
+    command(1, 0);
+    busy_mode = 2;
+    busy_value = 4'hF;
+    wait_cycles(2);
+    case_begin(no_lanes ? "banks: empty channel mask at a warp head, A without lanes" :
+                          "banks: empty channel mask at a warp head, A with lanes");
+    case_allocate(0, 0, make_item(0, 8'd8, 4'h0, FMT_FP32, no_lanes ? 32'h0 : 32'h0000000F, 0, 0), -1);
+    case_allocate(1, 1, make_item(0, 8'd12, 4'h1, FMT_FP32, 32'h000000F0, 0, 0), -1);
+    case_quad(2, 1, 1);
+    if (!no_lanes)
+      case_quad(3, 0, 0);
+    last_quad = no_lanes ? 2 : 3;
+    free_offset = last_quad + 40;
+
+    // B is picked in the cycle after rf_busy falls and shown 11 cycles later
+    case_write(0, 8'd12, free_offset + 12);
+    fork
+      run_case(free_offset + 30);
+      begin
+        @(core_drive_event);
+        start = cycle;
+
+        // read the retired count and the free slots once the unit has been quiet for 16 cycles
+        wait_for_cycle(start + last_quad + 17);
+        read_counter(CNT_SLOTS_RETIRED, value);
+        check(value == 1, $sformatf("%s: SLOTS_RETIRED %0d while rf_busy is high, 1 expected", case_name, value));
+        axi_read(ADDR_STATUS, data, response, ok);
+        check(ok && data[6:0] == 7'(SLOTS - 1), $sformatf("%s: STATUS %h while rf_busy is high, %0d free slots expected",
+                                                          case_name, data, SLOTS - 1));
+        check(cycle < start + free_offset - 1, $sformatf("%s: reads ended in t+%0d, after rf_busy was to fall", case_name,
+                                                         cycle - start));
+        wait_for_cycle(start + free_offset);
+        busy_value = 4'h0;
+      end
+    join
+    check_case_writes();
+    case_end();
   endtask
 
   task automatic test_order();
@@ -500,24 +1031,19 @@
     wait_idle("order behind an empty slot");
     check_idle_state("order behind an empty slot");
 
-    // last pick of a warp beside a push to another warp
-    $display("[%0d] order: last pick beside a push to another warp, for every warp", cycle);
-    for (int warp = 0; warp < WARPS; warp++) begin
-      for (int offset = 3; offset <= 7; offset++)
-        check_last_pick_beside_push(warp, offset);
-      wait_idle("order last pick beside a push");
-    end
-    check_idle_state("order last pick beside a push");
-
-    // A warp with two slots in its head buffer and one queued retires the first while a fourth is
-    // allocated. The offsets sweep the fourth allocation across the refill of the queued slot.
-    $display("[%0d] order: allocation across a refill, for every warp", cycle);
-    for (int warp = 0; warp < WARPS; warp++) begin
-      for (int offset = 2; offset <= 8; offset++)
-        allocate_across_refill(warp, offset);
-      wait_idle("order allocation across a refill");
-    end
-    check_idle_state("order allocation across a refill");
+    // head-buffer refills, bypasses and appends of one or two warps
+    busy_mode = 0;
+    for (int d = 5; d <= 9; d++)
+      fill_behind_fresh_link(d);
+    for (int d = 6; d <= 9; d++)
+      bypass_beside_fill(d);
+    for (int d = 6; d <= 9; d++)
+      allocation_behind_late_bypass(d);
+    for (int c = 2; c <= 8; c++)
+      allocation_to_full_buffer(c);
+    for (int q = 3; q <= 8; q++)
+      completion_in_refill_read(q);
+    check_idle_state("order head buffers");
 
     // Each warp alone with short and empty slots, so that refills, appends and picks meet in one cycle.
     $display("[%0d] order: every warp alone with short slots", cycle);
@@ -537,6 +1063,11 @@
     end
     alloc_gap_permille = 0;
     check_idle_state("order every warp alone");
+
+    // releases seen on alloc_slot, each from reset
+    two_slots_nothing_to_write();
+    release_ahead_of_write();
+    check_idle_state("order releases");
   endtask
 
   task automatic test_convert();
@@ -597,7 +1128,6 @@
     alloc_item_t item;
     tru_request first;
     tru_request second;
-    logic [511:0] data;
 
     max_cycles = 9000;
     start_unit();
@@ -620,17 +1150,14 @@
       check_idle_state("errors out of range");
     end
 
-    // duplicate with other data in the next cycle, before the slot is complete
-    $display("[%0d] errors: duplicate quad with different data", cycle);
-    allocate_now(make_item(2, 8'h40, 4'hF, FMT_FP32, 32'h000000FF, 0, 1), first);
-    data = tru_stimulus::random_quad();
-    send_quad(first.slot, 0, data);
-    send_quad(first.slot, 0, ~data);
-    wait_direct_sent();
-    send_quad(first.slot, 0, tru_stimulus::random_quad());
-    send_quad(first.slot, 1, tru_stimulus::random_quad());
-    wait_idle("errors duplicate");
-    check_idle_state("errors duplicate");
+    // copies of one quad, and quads around the use of a slot
+    wrong_copy_first();
+    late_copy_after_reuse();
+    adjacent_duplicate();
+    quad_around_allocation();
+    release_boundary(5);
+    release_boundary(6);
+    check_idle_state("errors copies");
 
     // duplicate of a complete slot that waits behind an incomplete one of its warp
     $display("[%0d] errors: duplicate quad of a complete slot waiting in order", cycle);
@@ -661,36 +1188,6 @@
     alloc_queue.push_back(make_item(6, 8'hFE, 4'hF, FMT_RESERVED, 32'hFFFFFFFF, 0, 0));
     wait_idle("errors format");
     check_idle_state("errors format");
-
-    // quad one cycle before the allocation of its slot, then in the cycle of the allocation
-    $display("[%0d] errors: quads around the allocation cycle", cycle);
-    alloc_manual = 1;
-    quad_manual = 1;
-    @(core_drive_event);
-    check(alloc_ready, "errors: no slot offered");
-    alloc_valid = 1'b0;
-    qr_valid = 1'b1;
-    qr_slot = alloc_slot;
-    qr_quad = 3'd0;
-    qr_data = tru_stimulus::random_quad();
-    @(core_drive_event);
-    alloc_valid = 1'b1;
-    alloc_warp = 4'd8;
-    alloc_dst = 8'h20;
-    alloc_chmask = 4'hB;
-    alloc_fmt = 2'd0;
-    alloc_lanes = 32'h0000000F;
-    qr_valid = 1'b1;
-    qr_slot = alloc_slot;
-    qr_quad = 3'd0;
-    qr_data = tru_stimulus::random_quad();
-    @(core_drive_event);
-    alloc_valid = 1'b0;
-    qr_valid = 1'b0;
-    alloc_manual = 0;
-    quad_manual = 0;
-    wait_idle("errors allocation cycle");
-    check_idle_state("errors allocation cycle");
 
     // every flag sticky, then both commands in one write
     $display("[%0d] errors: sticky flags and both commands", cycle);
@@ -776,6 +1273,11 @@
     busy_value = 4'h0;
     wait_idle("banks busy");
     check_idle_state("banks busy");
+
+    // a slot with no channel at a warp head, and a later slot of its warp behind busy banks
+    empty_mask_at_head(0);
+    empty_mask_at_head(1);
+    check_idle_state("banks empty channel mask");
   endtask
 
   task automatic test_backpressure();
