@@ -188,9 +188,17 @@ proc set_level_routing_resources {} {
     set_global_routing_layer_adjustment M6-M7 0.05
   } else {
     set_routing_layers -signal M2-M5 -clock M4-M5
-    set_global_routing_layer_adjustment M2 0.45
+    # The drain's head buffers take two 56-bit push buses, and its global route asks
+    # for 15% more wire than at the return buffer's settings: at 0.45 and 0.20 on M2
+    # and M4 it overflowed, and at 0.40 and 0.15 the route after hold repair did.
+    if {$level eq "tru_drain"} {
+      set_global_routing_layer_adjustment M2 0.35
+      set_global_routing_layer_adjustment M4 0.10
+    } else {
+      set_global_routing_layer_adjustment M2 0.45
+      set_global_routing_layer_adjustment M4 0.20
+    }
     set_global_routing_layer_adjustment M3 0.10
-    set_global_routing_layer_adjustment M4 0.20
     set_global_routing_layer_adjustment M5 0.05
   }
 }

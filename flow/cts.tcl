@@ -190,9 +190,12 @@ if {$level ne "tru_top"} {
   # 640 write inputs, which come from its own hold registers, meet the
   # macros' 50 ps hold time with few hold buffers. The drain's one macro
   # takes 30 ps, since its registers spread further about the mean and the
-  # macro counts in the partition's skew. The read address comes straight
-  # from the partition pins within the port budget. The drain's read pins
-  # are clocked 10 ps early. A return buffer's are clocked 40 ps early: its
+  # macro counts in the partition's skew. A return buffer's read address
+  # comes straight from its pins within the port budget. The drain's read
+  # address comes from its pick in the same cycle, its longest path, with
+  # over 40 ps of hold slack at FF, so its read pins are clocked 20 ps after
+  # the registers' mean; the read data keeps over 120 ps of setup slack. A
+  # return buffer's read pins are clocked 40 ps early: its
   # read branch gains less than the register tree from the slow to the fast
   # corner, and at 10 ps early its read pins came 22 ps late at the fast
   # corner after global routing, where the read inputs missed hold by 21 ps
@@ -205,7 +208,7 @@ if {$level ne "tru_top"} {
   }
   set write_advance [expr {$level eq "tru_drain" ? 30.0 : 60.0}]
   hang_macro_pins $write_pins $write_advance macro_write
-  set read_advance [expr {$level eq "tru_rbuf" ? 40.0 : 10.0}]
+  set read_advance [expr {$level eq "tru_rbuf" ? 40.0 : -20.0}]
   hang_macro_pins $read_pins $read_advance macro_read
 }
 

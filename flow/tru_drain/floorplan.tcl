@@ -70,6 +70,19 @@ set margin 1.08
 # The top's outline grows with the drain's width and has about 90 um2 left under its
 # goal, so the east and west pin edges keep 8 sites (0.432 um) to the core.
 set side_margin 0.432
+
+# Measure the straps, the macro and the south pins from the core's east edge
+# The 1,024 return-data registers fill the rows beside the east pins. Global
+# routing overflowed on M2 and M4 in that band where a strap pair stood 5.2 um
+# inside the core's east edge, so the straps and the macro stand where they
+# stood in the narrower core that routed: the last strap 0.756 um inside the
+# edge and the macro 29.916 um from it. The core's extra width is on the west
+# side. The south pins under the macro escape in the 1.08 um below it, which
+# overflowed near its east corner, so their row is centred 30.6 um from the
+# edge, 1.9 um further west than before.
+set strap_reach 0.756
+set macro_reach 29.916
+set south_reach 30.6
 set side_span [expr {[llength $west_pins] * 0.144}]
 set core_height [expr {ceil(max(155.0, $side_span + 1.0) / 0.27) * 0.27}]
 lassign [design_areas] cell_area macro_area
@@ -89,7 +102,7 @@ start_floorplan [list 0 0 $die_width $die_height] \
 # It stands on the south edge next to the allocation pins, with its pins
 # facing west across a 6 um channel that holds no cells.
 set channel 6.0
-set macro_x [snap [expr {$side_margin + $core_width / 2 - ($macro_width - $channel) / 2}] 0.054]
+set macro_x [snap [expr {$side_margin + $core_width - $macro_reach}] 0.054]
 set macro_y [snap_up $margin 0.048]
 place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation R0
 $macro setPlacementStatus FIRM
@@ -111,6 +124,6 @@ place_edge_pins $east_pins east M4 $side_start 3
 # cross its M4 supply pins. At a 5.4 um pitch two VDD straps crossed it, and
 # the static drop at the macro came to 0.74%, against 0.5% for a partition,
 # with the cells around it at 0.41%. At 2.7 um four cross it.
-set strap_centres [plan_m5_straps 2.7 2.7]
+set strap_centres [plan_m5_straps 2.7 [expr {fmod($core_width - $strap_reach, 2.7)}]]
 set south_span [expr {[llength $south_pins] * 0.144 * 1.1}]
-place_edge_pins $south_pins south M5 [expr {$die_width / 2 - $south_span / 2}] 3 $strap_centres 0.2
+place_edge_pins $south_pins south M5 [expr {$side_margin + $core_width - $south_reach - $south_span / 2}] 3 $strap_centres 0.2
