@@ -665,6 +665,10 @@ after reset with ``rf_busy`` low unless it says otherwise. FP32 with
 ``alloc_chmask`` = 4'b0001 writes one register. ``w`` is the cycle in which the slot's
 last register appears on ``rf_wr_*``. The expected outcomes follow the
 *Cobaltite-TRU interface*.
+The head-buffer cases (from "fill behind a fresh link" to "completion in the refill
+read cycle") and "pop beside an empty allocation" run once for every warp, with warp 0
+and warp 1 replaced by that warp and the one before it, because a fault can sit in one
+warp's head buffer alone.
 
 .. list-table::
    :header-rows: 1
@@ -743,6 +747,16 @@ last register appears on ``rf_wr_*``. The expected outcomes follow the
      - Writes to registers 8 and 9 of warp 0 in t+16 and t+17, and to 16 and 17 in
        a+16 and a+17, where a is the cycle of C's quad. B writes nothing. Every slot is
        released, and a later allocation to warp 0 is written.
+   * - pop beside an empty allocation (a mutant of one warp's front flag)
+     - Allocate S to warp w with ``alloc_lanes`` 32'h0000000F in cycle t+1 with its quad
+       0 in t+1, so that its only register is picked in g = t+6. Allocate E with
+       ``alloc_lanes`` 0 to warp w+8 in g-1. In a second run, first allocate P to warp
+       w+8 in cycle t with ``alloc_lanes`` 32'h0000000F and its quad in t+20, so that E
+       waits behind P.
+     - One write of S's register in t+17, S offered again on ``alloc_slot`` in t+11 and
+       not before, P written in t+36, E picked and released without a write. Only the
+       second run shows a warp that looks eligible with an empty buffer, because in the
+       first E itself is eligible in g+1 and wins the round robin.
    * - two slots with nothing to write (rule 8, pipeline_bypass_delayed_by_pop)
      - From reset, allocate A (slot 0) and B (slot 1) to warp 1 with ``alloc_lanes`` 0
        in cycles t and t+1. Allocate one slot in t+7.

@@ -648,104 +648,133 @@
     wait_idle("order stale link");
   endtask
 
-  // A, C and D of warp 0 with one quad each and B with no lane, D allocated in t+d
-  task automatic fill_behind_fresh_link(input int d);
+  // A, C and D of the warp with one quad each and B with no lane, D allocated in t+d
+  task automatic fill_behind_fresh_link(input int warp, input int d);
     set_stale_link();
-    case_begin($sformatf("order: fill behind a fresh link, D in t+%0d", d));
-    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
-    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0), -1);
-    case_allocate(4, 2, pair_item(0, 8'd16, 32'h0000000F), 0);
-    case_allocate(d, 3, pair_item(0, 8'd24, 32'h0000000F), 0);
-    case_write(0, 8'd8, 16);
-    case_write(0, 8'd9, 17);
-    case_write(0, 8'd16, 20);
-    case_write(0, 8'd17, 21);
-    case_write(0, 8'd24, d + 16 > 22 ? d + 16 : 22);
-    case_write(0, 8'd25, d + 16 > 22 ? d + 17 : 23);
+    case_begin($sformatf("order: fill behind a fresh link, warp %0d, D in t+%0d", warp, d));
+    case_allocate(0, 0, pair_item(warp, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(warp, 8'd12, 32'h0), -1);
+    case_allocate(4, 2, pair_item(warp, 8'd16, 32'h0000000F), 0);
+    case_allocate(d, 3, pair_item(warp, 8'd24, 32'h0000000F), 0);
+    case_write(warp, 8'd8, 16);
+    case_write(warp, 8'd9, 17);
+    case_write(warp, 8'd16, 20);
+    case_write(warp, 8'd17, 21);
+    case_write(warp, 8'd24, d + 16 > 22 ? d + 16 : 22);
+    case_write(warp, 8'd25, d + 16 > 22 ? d + 17 : 23);
     run_case(60);
     check_case_writes();
     case_end();
   endtask
 
-  // A, B and C of warp 1, then D of warp 0 with its quad in t+d, in the cycle of warp 1's fill for d = 6
-  task automatic bypass_beside_fill(input int d);
-    case_begin($sformatf("order: bypass beside another warp's fill, D in t+%0d", d));
-    case_allocate(0, 0, pair_item(1, 8'd8, 32'h0000000F), 0);
-    case_allocate(1, 1, pair_item(1, 8'd12, 32'h0000000F), -1);
-    case_allocate(5, 2, pair_item(1, 8'd16, 32'h0000000F), -1);
-    case_allocate(d, 3, pair_item(0, 8'd24, 32'h0000000F), 0);
+  // A, B and C of the warp, then D of the other warp with its quad in t+d, in the cycle of the first
+  // warp's fill for d = 6
+  task automatic bypass_beside_fill(input int warp, input int other, input int d);
+    case_begin($sformatf("order: bypass beside another warp's fill, warps %0d and %0d, D in t+%0d", warp, other, d));
+    case_allocate(0, 0, pair_item(warp, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(warp, 8'd12, 32'h0000000F), -1);
+    case_allocate(5, 2, pair_item(warp, 8'd16, 32'h0000000F), -1);
+    case_allocate(d, 3, pair_item(other, 8'd24, 32'h0000000F), 0);
 
-    // offer B and C late enough that warp 1 is not eligible beside D
+    // offer B and C late enough that the first warp is not eligible beside D
     case_quad(d + 2, 1, 0);
     case_quad(d + 3, 2, 0);
-    case_write(1, 8'd8, 16);
-    case_write(1, 8'd9, 17);
-    case_write(0, 8'd24, d + 16);
-    case_write(0, 8'd25, d + 17);
-    case_write(1, 8'd12, d + 18);
-    case_write(1, 8'd13, d + 19);
-    case_write(1, 8'd16, d + 20);
-    case_write(1, 8'd17, d + 21);
+    case_write(warp, 8'd8, 16);
+    case_write(warp, 8'd9, 17);
+    case_write(other, 8'd24, d + 16);
+    case_write(other, 8'd25, d + 17);
+    case_write(warp, 8'd12, d + 18);
+    case_write(warp, 8'd13, d + 19);
+    case_write(warp, 8'd16, d + 20);
+    case_write(warp, 8'd17, d + 21);
     run_case(60);
     check_case_writes();
     case_end();
   endtask
 
-  // A, B, C and D of warp 0, C taking the late bypass in t+6 and D allocated in t+d behind it
-  task automatic allocation_behind_late_bypass(input int d);
-    case_begin($sformatf("order: allocation behind a late bypass, D in t+%0d", d));
-    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
-    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0000000F), -1);
-    case_allocate(5, 2, pair_item(0, 8'd16, 32'h0000000F), -1);
-    case_allocate(d, 3, pair_item(0, 8'd20, 32'h0000000F), -1);
+  // A, B, C and D of the warp, C taking the late bypass in t+6 and D allocated in t+d behind it
+  task automatic allocation_behind_late_bypass(input int warp, input int d);
+    case_begin($sformatf("order: allocation behind a late bypass, warp %0d, D in t+%0d", warp, d));
+    case_allocate(0, 0, pair_item(warp, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(warp, 8'd12, 32'h0000000F), -1);
+    case_allocate(5, 2, pair_item(warp, 8'd16, 32'h0000000F), -1);
+    case_allocate(d, 3, pair_item(warp, 8'd20, 32'h0000000F), -1);
     case_quad(20, 1, 0);
     case_quad(21, 2, 0);
     case_quad(22, 3, 0);
-    case_write(0, 8'd8, 16);
-    case_write(0, 8'd9, 17);
-    case_write(0, 8'd12, 36);
-    case_write(0, 8'd13, 37);
-    case_write(0, 8'd16, 38);
-    case_write(0, 8'd17, 39);
-    case_write(0, 8'd20, 40);
-    case_write(0, 8'd21, 41);
+    case_write(warp, 8'd8, 16);
+    case_write(warp, 8'd9, 17);
+    case_write(warp, 8'd12, 36);
+    case_write(warp, 8'd13, 37);
+    case_write(warp, 8'd16, 38);
+    case_write(warp, 8'd17, 39);
+    case_write(warp, 8'd20, 40);
+    case_write(warp, 8'd21, 41);
     run_case(70);
     check_case_writes();
     case_end();
   endtask
 
-  // A and B of warp 0 fill its head buffer, C follows in t+c, each with its quad in its allocation cycle
-  task automatic allocation_to_full_buffer(input int c);
-    case_begin($sformatf("order: allocation to a full head buffer, C in t+%0d", c));
-    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
-    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0000000F), 0);
-    case_allocate(c, 2, pair_item(0, 8'd16, 32'h0000000F), 0);
-    case_write(0, 8'd8, 16);
-    case_write(0, 8'd9, 17);
-    case_write(0, 8'd12, 18);
-    case_write(0, 8'd13, 19);
-    case_write(0, 8'd16, c <= 4 ? 20 : c + 16);
-    case_write(0, 8'd17, c <= 4 ? 21 : c + 17);
+  // A and B of the warp fill its head buffer, C follows in t+c, each with its quad in its allocation cycle
+  task automatic allocation_to_full_buffer(input int warp, input int c);
+    case_begin($sformatf("order: allocation to a full head buffer, warp %0d, C in t+%0d", warp, c));
+    case_allocate(0, 0, pair_item(warp, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(warp, 8'd12, 32'h0000000F), 0);
+    case_allocate(c, 2, pair_item(warp, 8'd16, 32'h0000000F), 0);
+    case_write(warp, 8'd8, 16);
+    case_write(warp, 8'd9, 17);
+    case_write(warp, 8'd12, 18);
+    case_write(warp, 8'd13, 19);
+    case_write(warp, 8'd16, c <= 4 ? 20 : c + 16);
+    case_write(warp, 8'd17, c <= 4 ? 21 : c + 17);
     run_case(60);
     check_case_writes();
     case_end();
   endtask
 
-  // A and C of warp 0 around B with no lane, C's quad in t+q, and a later slot E of warp 0
-  task automatic completion_in_refill_read(input int q);
-    case_begin($sformatf("order: completion in the refill read cycle, C's quad in t+%0d", q));
-    case_allocate(0, 0, pair_item(0, 8'd8, 32'h0000000F), 0);
-    case_allocate(1, 1, pair_item(0, 8'd12, 32'h0), -1);
-    case_allocate(3, 2, pair_item(0, 8'd16, 32'h0000000F), -1);
+  // A and C of the warp around B with no lane, C's quad in t+q, and a later slot E of the warp
+  task automatic completion_in_refill_read(input int warp, input int q);
+    case_begin($sformatf("order: completion in the refill read cycle, warp %0d, C's quad in t+%0d", warp, q));
+    case_allocate(0, 0, pair_item(warp, 8'd8, 32'h0000000F), 0);
+    case_allocate(1, 1, pair_item(warp, 8'd12, 32'h0), -1);
+    case_allocate(3, 2, pair_item(warp, 8'd16, 32'h0000000F), -1);
     case_quad(q, 2, 0);
-    case_allocate(40, 3, make_item(0, 8'd24, 4'h1, FMT_FP32, 32'h0000000F, 0, 0), 0);
-    case_write(0, 8'd8, 16);
-    case_write(0, 8'd9, 17);
-    case_write(0, 8'd16, q + 16);
-    case_write(0, 8'd17, q + 17);
-    case_write(0, 8'd24, 56);
+    case_allocate(40, 3, make_item(warp, 8'd24, 4'h1, FMT_FP32, 32'h0000000F, 0, 0), 0);
+    case_write(warp, 8'd8, 16);
+    case_write(warp, 8'd9, 17);
+    case_write(warp, 8'd16, q + 16);
+    case_write(warp, 8'd17, q + 17);
+    case_write(warp, 8'd24, 56);
     run_case(80);
     check_case_writes();
+    case_end();
+  endtask
+
+  // S, the warp's only slot, has its quad in a = t+1 and is picked in g = a+5 = t+6. E of the other
+  // warp has no lane and is accepted in g-1, so it waits in the allocation register while S leaves the
+  // head buffer and no slot replaces it. With queued, E sits behind P, an incomplete slot of its warp,
+  // so that no other warp is eligible in g+1 to hide a pick of the emptied warp.
+  task automatic pop_beside_empty_allocation(input int warp, input int other, input bit queued);
+    string place;
+
+    place = queued ? "E queued" : "E alone";
+    case_begin($sformatf("order: pop beside an empty allocation, warp %0d, %s in warp %0d", warp, place, other));
+    if (queued)
+      case_allocate(0, 0, make_item(other, 8'd8, 4'h1, FMT_FP32, 32'h0000000F, 0, 0), -1);
+    case_allocate(1, 1, make_item(warp, 8'd8, 4'h1, FMT_FP32, 32'h0000000F, 0, 0), 0);
+    case_want_slot(queued ? 1 : 0, 0);
+    case_allocate(5, 2, make_item(other, 8'd40, 4'h1, FMT_FP32, 32'h0, 0, 0), -1);
+    if (queued)
+      case_quad(20, 0, 0);
+    case_write(warp, 8'd8, 17);
+    if (queued)
+      case_write(other, 8'd8, 36);
+    run_case(60);
+    check_case_writes();
+
+    // S is free from g+4 and, as the lowest free slot, offered from g+5
+    check_offered(6, 10, queued ? 3 : 2);
+    check_offered(11, 11, case_slot[1]);
     case_end();
   endtask
 
@@ -956,7 +985,7 @@
     int later_format [3] = '{FMT_FP16, FMT_FP32, FMT_BF16};
     int latency_gaps [3] = '{0, 1, 4};
 
-    max_cycles = 24000;
+    max_cycles = 100000;
     start_unit();
     watch_begin();
 
@@ -1031,18 +1060,23 @@
     wait_idle("order behind an empty slot");
     check_idle_state("order behind an empty slot");
 
-    // head-buffer refills, bypasses and appends of one or two warps
+    // Run the head-buffer cases in every warp, because each warp has its own head buffer and list.
     busy_mode = 0;
-    for (int d = 5; d <= 9; d++)
-      fill_behind_fresh_link(d);
-    for (int d = 6; d <= 9; d++)
-      bypass_beside_fill(d);
-    for (int d = 6; d <= 9; d++)
-      allocation_behind_late_bypass(d);
-    for (int c = 2; c <= 8; c++)
-      allocation_to_full_buffer(c);
-    for (int q = 3; q <= 8; q++)
-      completion_in_refill_read(q);
+    for (int warp = 0; warp < WARPS; warp++) begin
+      $display("[%0d] order: head-buffer cases of warp %0d", cycle, warp);
+      for (int d = 5; d <= 9; d++)
+        fill_behind_fresh_link(warp, d);
+      for (int d = 6; d <= 9; d++)
+        bypass_beside_fill(warp, (warp + WARPS - 1) % WARPS, d);
+      for (int d = 6; d <= 9; d++)
+        allocation_behind_late_bypass(warp, d);
+      for (int c = 2; c <= 8; c++)
+        allocation_to_full_buffer(warp, c);
+      for (int q = 3; q <= 8; q++)
+        completion_in_refill_read(warp, q);
+      pop_beside_empty_allocation(warp, (warp + 8) % WARPS, 0);
+      pop_beside_empty_allocation(warp, (warp + 8) % WARPS, 1);
+    end
     check_idle_state("order head buffers");
 
     // Each warp alone with short and empty slots, so that refills, appends and picks meet in one cycle.
