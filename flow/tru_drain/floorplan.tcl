@@ -81,7 +81,7 @@ set side_margin 0.432
 # overflowed near its east corner, so their row is centred 30.6 um from the
 # edge, 1.9 um further west than before.
 set strap_reach 0.756
-set east_escape 0.648
+set east_escape 1.08
 set macro_reach 29.916
 set south_reach 30.6
 set side_span [expr {[llength $west_pins] * 0.144}]
@@ -114,9 +114,8 @@ remove_rows_in $channel_x $margin $macro_x $channel_top
 # Keep the east pins' escape free of cells
 # The 1,024 return-data pins enter on M4 every third track, and their input
 # registers fill the rows beside them. With the first row 0.432 um from the
-# edge, global routing after hold repair overflowed on M2 and M4 in the first
-# 3 um there, so no cell stands within 1.08 um of the east edge, as before the
-# margins were narrowed.
+# edge, global routing after hold repair overflowed on M2 and M4 within 10 um
+# of it, so the rows of the core's last 1.08 um on that side are left out.
 set core_east [expr {$side_margin + $core_width}]
 remove_rows_in [expr {$core_east - $east_escape}] $margin $core_east [expr {$margin + $core_height}]
 odb::dbBlockage_create $block \
