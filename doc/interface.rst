@@ -133,7 +133,8 @@ Top-level ports
      - out
      - 4
      - ``clk``
-     - warp of the write
+     - warp of the write; this and the other ``rf_wr_*`` outputs have no meaning
+       while ``rf_wr_valid`` is low
    * - ``rf_wr_reg``
      - out
      - 8

@@ -1104,6 +1104,47 @@
     check_idle_state("order releases");
   endtask
 
+  // Offer values just above a rounding tie whose only sticky bit is bit k below the guard bit. In slot s
+  // of the case, lane i and channel c carry k = (s + i + c) mod positions, so every lane and channel
+  // meets every k.
+  task automatic check_sticky_bits(input int format, input int positions);
+    tru_request requests [$];
+    tru_request request;
+    logic [511:0] data;
+    logic [31:0] value;
+    int position;
+
+    // allocate the slots and hold back their quads
+    for (int index = 0; index < positions; index++) begin
+      allocate_now(make_item(index % WARPS, 8'($urandom), 4'hF, format, 32'hFFFFFFFF, 0, 1), request);
+      check(request != null, "convert sticky: allocation not recorded");
+      if (request != null)
+        requests.push_back(request);
+    end
+    held_request.delete();
+    held_quad.delete();
+
+    // offer every quad with its own values
+    foreach (requests[index])
+      for (int quad = 0; quad < 8; quad++) begin
+        for (int lane = 0; lane < 4; lane++)
+          for (int channel = 0; channel < 4; channel++) begin
+            position = (index + 4 * quad + lane + channel) % positions;
+            value = $urandom;
+            if (format == FMT_BF16) begin
+              value[30:23] = 8'($urandom_range(254));
+              value[16:0] = 17'h08000 | (17'd1 << position);
+            end else begin
+              value[30:23] = 8'(113 + $urandom_range(29));
+              value[13:0] = 14'h1000 | (14'd1 << position);
+            end
+            data[128*lane + 32*channel +: 32] = value;
+          end
+        send_quad(requests[index].slot, quad, data);
+      end
+    wait_direct_sent();
+  endtask
+
   task automatic test_convert();
     alloc_item_t item;
     logic [31:0] lane_masks [6] = '{32'hFFFFFFFF, 32'h0000000F, 32'h80000001, 32'h00FF00FF, 32'hF0F0F0F0, 32'h12345678};
@@ -1156,6 +1197,13 @@
       alloc_queue.push_back(make_item(index % WARPS, 8'($urandom), 4'hF, FMT_FP16, 32'hFFFFFFFF, 2, 0));
     wait_idle("convert subnormal");
     check_idle_state("convert subnormal");
+
+    // sticky bits of the round in every lane and channel
+    $display("[%0d] convert: single sticky bits in BF16 and FP16", cycle);
+    check_sticky_bits(FMT_BF16, 15);
+    check_sticky_bits(FMT_FP16, 12);
+    wait_idle("convert sticky");
+    check_idle_state("convert sticky");
   endtask
 
   task automatic test_errors();
