@@ -621,8 +621,16 @@ foreach inst [concat $changed $neighbours] {
     dict set touched [$net getName] $net
   }
 }
+# The trunks' shadow nets came after the pin counts, and their copies must stay.
+set shadow_names [dict create]
+dict for {name shadow} $branch_shadows {
+  dict set shadow_names [$shadow getName] 1
+}
 foreach net [$block getNets] {
   set name [$net getName]
+  if {[dict exists $shadow_names $name]} {
+    continue
+  }
   set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != $count)} {
     dict set touched $name $net
@@ -668,6 +676,9 @@ dict for {name shadow} $branch_shadows {
   set net [$block findNet $name]
   set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {[$net getWire] eq "NULL" && [dict get $pins_before $name] == $count} {
+    if {[$shadow getWire] eq "NULL"} {
+      utl::error FLW 273 "The routed copy of the clock trunk $name has no wires."
+    }
     [odb::dbWire_create $net] append [$shadow getWire]
     puts "eco: the clock trunk $name lost its wires and gets its routed copy back"
   }
