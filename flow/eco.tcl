@@ -675,12 +675,16 @@ level_global_route -end_incremental -congestion_report_file $level_dir/reports/e
 dict for {name shadow} $branch_shadows {
   set net [$block findNet $name]
   set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  # In the drain's ECO of fa1a591 a copy came out of the incremental global route
+  # without wires too (why was not established). Such a trunk is routed from its
+  # global route with the other nets.
   if {[$net getWire] eq "NULL" && [dict get $pins_before $name] == $count} {
     if {[$shadow getWire] eq "NULL"} {
-      utl::error FLW 273 "The routed copy of the clock trunk $name has no wires."
+      puts "eco: the clock trunk $name lost its wires and its copy, and is routed again"
+    } else {
+      [odb::dbWire_create $net] append [$shadow getWire]
+      puts "eco: the clock trunk $name lost its wires and gets its routed copy back"
     }
-    [odb::dbWire_create $net] append [$shadow getWire]
-    puts "eco: the clock trunk $name lost its wires and gets its routed copy back"
   }
   odb::dbNet_destroy $shadow
 }
