@@ -415,7 +415,14 @@ The drain's registers are 7,573 scan flops, and the metadata macro
 ``fakeregfile_64x64`` is 8.36 x 28.0 um (234 um2). At 55% utilization its core is
 59.2 x 155.5 um. The margin between core and outline is 1.08 um on the north and south
 edges and 0.432 um on the east and west pin edges, which keeps the outline at
-60.0 x 157.7 um (9,468 um2) and the top's outline under its goal. The west edge carries the 1,069 ``rf_wr_*`` pins and the 4
+60.0 x 157.7 um (9,468 um2) and the top's outline under its goal. The M5 straps and
+the macro are placed from the core's east edge, where the return-data input registers
+fill the rows, at the distances that the narrower core of the previous RTL had, and the
+extra width is on the west side, and no row reaches within 1.08 um of the east edge,
+which keeps the strip beside the return-data pins free of cells. The drain's head
+buffers take two 56-bit push buses,
+so its global routing reserves less of M2 and M4 (35% and 10%) than the return
+buffer's (45% and 20%); the run records give the overflows that led to it. The west edge carries the 1,069 ``rf_wr_*`` pins and the 4
 ``rf_busy`` pins, 1,073 pins on M4 every third track (0.144 um), which sets the height.
 Its east edge takes the 1,028 ``rs_*`` pins with the control pins and ``clk`` facing
 the channel, and its south edge the allocation, event and scan pins on M5.
@@ -701,7 +708,9 @@ give equal arrivals at the port registers. The partitions' trees balance levels 
 their clock gates. Each ``tru_rbuf`` drives 640 macro write inputs that need about
 50 ps of hold. Its macro clock pins are taken off the tree builder's macro tree and
 hung on the register tree, the write pins 60 ps and the read pins 40 ps before the
-register mean, and the drain's macro 30 ps and 10 ps. The HB delay cells are allowed
+register mean. The drain's write pins are clocked 30 ps before the mean and its read
+pins 20 ps after it, because its read address comes from the pick within the same
+cycle and has hold slack to spare. The HB delay cells are allowed
 for hold repair, which keeps hold buffers under 10% of the cell area. The top repairs
 hold only from its routing stage on, after its groups are balanced with global routes:
 repaired at the clock tree stage, against placement estimates that spread its

@@ -713,3 +713,53 @@ named in the last column give the cause and the fix.
      - 0 (whole reroute)
      - 
      - Release 1.2, "Why the ECO's hold repair cost that path its setup"
+   * - ``tru_drain``
+     - 55a3a10
+     - synthesis of the new head buffers: 31,042 cells, 7,573 flops (29,702 and 7,627 before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,502 um2 (4,350 before)
+     - The pick's own refill, "Area and outline"
+   * - ``tru_drain``
+     - 55a3a10 to f8e6dc1
+     - route stage, six floorplan and routing-setting variants: 31, 1, 31 and 0 gcells of first global-route overflow at M2 0.45 and M4 0.20; at M2 0.35 and M4 0.10 no overflow in 13 rounds, setup -61.7 ps before repair and +5.3 ps after, then 46 gcells over in the global route after hold repair
+     - -61.7 ps (global route)
+     - -10.1 ns
+     - +18.2 ps
+     - 46 (after repair)
+     - 
+     - 
+     - The pick's own refill, "The drain's global route"
+   * - ``tru_drain``
+     - fa1a591
+     - route stage with no cell within 1.512 um of the east edge: first global route without overflow, setup -37.5 ps before repair and +0.6 ps after, hold +10.0 ps after repair, global route after repair without overflow; detailed route 22,065 violations after the first pass and 3,301 after the second (scratch run at 6 threads)
+     - +0.6 ps (global route)
+     - 
+     - +10.0 ps
+     - 0
+     - 
+     - 
+     - The pick's own refill, "The drain's global route"
+   * - ``tru_rbuf``
+     - fa1a591
+     - the session's build of the new constraints (macro checks derated by 10%): SIGNOFF PASS, 29 passed; the same figures as the build of 13d67eb
+     - +14.9 ps
+     - 0 ps
+     - +6.0 ps
+     - 
+     - 0
+     - 1,211.4 um2
+     - The pick's own refill, "The macros' setup and hold checks"
+   * - ``tru_drain``
+     - fa1a591 (ECO stage of 4e82a56)
+     - the session's build at 8 threads: route stage 0 violations in 4,050 s, the same figures as the scratch run; ECO stage crashed (signal 11 in dbWire::append) on an empty trunk copy, then stopped with FLW 273, then with 4e82a56 routed seven trunks again and left 3,734 violations after its second detailed-route pass when the runs ended
+     - -34.1 ps (``scan_en`` free)
+     - -1.8 ns
+     - -8.8 ps
+     - 0
+     - 0 (route stage)
+     - 
+     - The pick's own refill, "The drain's detailed route and ECO stage"

@@ -1,0 +1,272 @@
+The pick's own refill, the macros' check derate and flat timing's parasitics
+============================================================================
+
+This record covers the change that lets the drain's pick issue the refill read
+(55a3a10), the derate of the SRAM macros' setup and hold checks (7577818), the rule
+that ties each level's SPEF to its netlist in flat timing and the clock report
+(e5f5f26), and the layout of the drain that the new RTL needed.
+
+One register every second cycle, and picks past the round-robin bound
+---------------------------------------------------------------------
+
+The bench's new runs ``test=pick_rate`` and ``test=pick_bound`` (92ec6c5) and its
+pick monitor, which works out from the ports which warps are eligible in each cycle,
+failed on the previous drain RTL::
+
+   pick_rate: warp 5, 8 FP32 slots with alloc_chmask 0001, rf_busy 0 from z = 65, writes in z+12 z+13 z+16 z+18 z+20 z+22 z+24 z+26
+   BENCH FAIL cycle 353: pick_rate: stream of 48 slots of warp 9 from A = 242, 48 writes in A+16 to A+110 with 46 gaps
+   pick_bound: 200 trials, picked up to 22 cycles after becoming eligible (15 allowed), 17 too late
+   BENCH FAIL 22 bench, 65 pick monitor and 0 model failures
+
+With the monitor on, the old RTL also failed ``workload`` (46 monitor reports),
+``order`` (485), ``banks`` (3) and ``backpressure``. A warp could ask for a refill only
+after the fetch cycle of its last one, so one warp alone got a register every second
+cycle, and a slot that was not bypassed into its warp's head buffer waited for a refill
+arbiter that rotated like the pick.
+
+The pick now addresses the metadata read of the popped warp's list head in its own
+cycle, and each warp takes its push from the fill stage or from the allocation
+register (the specification, "Order lists and head buffers"). On the new RTL all
+twelve bench runs pass with the monitor on::
+
+   pick_rate: warp 5, 8 FP32 slots with alloc_chmask 0001, rf_busy 0 from z = 65, writes in z+12 z+13 z+14 z+15 z+16 z+17 z+18 z+19
+   pick_rate: stream of 48 slots of warp 9 from A = 232, 48 writes from A+16 to A+63, 1.00 writes per cycle
+   pick_bound: 200 trials, picked up to 14 cycles after becoming eligible (15 allowed), 0 too late
+
+The directed cases of the protocol models' table (2c5ce09) fail on the old RTL where
+they should (a register one or two cycles late in fill behind a fresh link, allocation
+behind a late bypass, allocation to a full head buffer and completion in the refill
+read cycle). The head-buffer and pipeline models pass with the new invariants (a warp
+with a queued slot holds two entries counting one in flight; an oldest slot that the
+pick sees complete is in front), 2,997,832 and 9,340,012 states, and the fault patch
+that restores the shared push source fails the first of them.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - drain
+     - synthesized cells
+     - synthesized area
+     - flops
+     - core at 55%
+     - outline
+   * - before (d16d0a7)
+     - 29,702
+     - 4,350 um2
+     - 7,627
+     - 57.456 x 155.52 um
+     - 59.616 x 157.68 um (9,400 um2)
+   * - after (55a3a10)
+     - 31,042
+     - 4,502 um2
+     - 7,573
+     - 59.184 x 155.52 um
+     - 60.048 x 157.68 um (9,468 um2)
+
+Most of the 152 um2 is the second push source of the 16 head buffers (a select
+between the fill bus and the allocation register on each of 56 bits). Equivalent
+formulations of the same RTL moved the flat synthesis by up to 110 um2 (ABC maps the
+flattened design as a whole); synthesized with the hierarchy kept, the old drain came
+to 4,378 um2 and the new one to 4,513 um2. Two savings with the same cycles went in
+with the change: the allocated bits of the quad check are worked out from the free
+list and the two allocation registers behind the take (64 flops), and the picked entry
+of the cycle after a pick comes from the head pointer and the registered pop (16
+flops).
+
+At 55% the core is 1.73 um wider. With the margins of 1.08 um on every side the
+outline would be 61.344 um wide, and the top's outline, a bounding box 94 um2 under
+its goal, would grow past 59,800 um2. The east and west margins are 0.432 um now.
+
+The drain's global route
+------------------------
+
+The first route stage of the new drain, with the straps still counted from the west
+edge, failed::
+
+   M2              145250         97708           67.27%             1 /  0 /  9
+   M4              239556        132283           55.22%             2 /  0 / 20
+   Total          1013850        480198           47.36%             3 /  1 / 31
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Nineteen of the 27 congested gcells stood in one column, x = 54.15 to 54.72 um, on
+the strap pair 5.2 um inside the core's east edge, where the 1,024 return-data input
+registers fill the rows beside the east pins (the placement density map shows that
+band at 100%); the rest were below and beside the macro's corners. The old RTL,
+placed and routed the same way at 4 threads from its own floorplan, cleared its
+first global route in 18 rip-up rounds with a demand of 419,364 against 480,198 here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drain route stage (placement of the same RTL)
+     - rip-up rounds
+     - overflow
+     - setup WNS / TNS before repair
+     - after repair
+   * - straps from the west edge, M2 0.45, M4 0.20
+     - 50
+     - 31
+     -
+     - stage stopped
+   * - straps and macro from the east edge, south pins centred 28.7 um from it, as before
+     - 50
+     - 1 (below the macro's east corner)
+     -
+     - stage stopped
+   * - the same, south pins centred 29.7 um from the edge
+     - 50
+     - 31 (over and below the macro's east part)
+     -
+     - stage stopped
+   * - the same, south pins centred 30.6 um from the edge
+     - 36
+     - 0
+     - -65.0 ps / -24.5 ns
+     - -26.9 ps; the route after hold repair stopped with GRT-0232
+   * - south pins at 29.7 um, M2 0.40, M4 0.15, read clock 20 ps late
+     - 19
+     - 0
+     - -150.3 ps / -87.7 ns
+     - +5.4 ps; the route after hold repair stopped with GRT-0232
+   * - south pins at 30.6 um, M2 0.35, M4 0.10, read clock 20 ps late
+     - 13
+     - 0
+     - -61.7 ps / -10.1 ns
+     - +5.3 ps setup, +10.0 ps hold, routed on (run stopped by hand)
+
+The second and third rows differ only in where the south pins stand and overflowed 1
+and 31 gcells, so at M2 0.45 and M4 0.20 the outcome turned on small moves. The last
+row is the flow of f8e6dc1. Its scratch run was stopped by mistake (its process group
+was killed with the row before it). The build of f8e6dc1 repeated its figures to the
+digit and then failed the global route after hold repair and legalization::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Error: route.tcl, 230 GRT-0116
+
+Of its 46 congested gcells, 45 lay within 10 um of the east edge and 15 um of the
+south edge, where partition 3's return data enters, each one or two over a capacity
+of 12 to 19 on M2 and M4, among nets of ``rs_data`` pins, their input buffers and the
+``captured`` registers. The release's east margin of 1.08 um had kept that strip free
+of cells; at 0.432 um the first row stood against the pins. Removing the rows of the
+core's last part on the east side keeps such a strip while the outline stays as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows removed at the east edge
+     - first global route
+     - setup before repair
+     - after setup repair
+     - global route after hold repair
+   * - none (f8e6dc1)
+     - 13 rounds, no overflow
+     - -61.7 ps / -10.1 ns
+     - +5.3 ps
+     - 46 gcells over
+   * - 0.648 um, cells 1.08 um from the edge (4059c43)
+     - 15 rounds, no overflow
+     - -116.4 ps / -66.7 ns
+     - -17.3 ps
+     - not reached (stopped)
+   * - 1.08 um, cells 1.512 um from the edge (fa1a591, scratch run at 6 threads)
+     - no overflow
+     - -37.5 ps / -10.5 ns
+     - +0.6 ps
+     - no overflow, detailed routing started
+
+The old RTL, routed the same way, read -38.8 ps / -9.4 ns before repair. fa1a591 is
+the flow of the build below.
+
+The macros' setup and hold checks
+---------------------------------
+
+A ``-cell_delay`` derate leaves a cell's timing checks as they are. With one flop
+driving a ``fakeregfile_64x64`` ``ren_in``, OpenSTA at FF read::
+
+   before:  50.00   50.00   library hold time          -3.44   slack (VIOLATED)
+   after:   55.00   55.00   library hold time          -8.44   slack (VIOLATED)
+            -55.00  854.00   library setup time
+
+``set_timing_derate -early -late 1.10 -cell_check`` in one command is refused
+(STA-568), so each SDC gives it twice. The return buffer, whose macro read inputs are
+its hold-critical endpoints, was built with the new SDC from synthesis on in the
+session's build and gave SIGNOFF PASS (29 checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tru_rbuf``
+     - setup at SS
+     - hold at FF
+     - static IR drop
+   * - release 1.2 (delay derate only)
+     - +17.3 ps
+     - +6.4 ps
+     - 0.47%
+   * - the builds of 13d67eb and fa1a591 (checks derated too)
+     - +14.9 ps
+     - +6.0 ps
+     - 0.42%
+
+Flat timing's parasitics
+------------------------
+
+``make flat_sta_cases`` runs the flat timing and clock report scripts on hand-made
+netlists, SPEFs and a small database of ASAP7 cells (``tests/cases/flat_parasitics``).
+With the previous ``flat_load.tcl``, the cases with a missing net, a renamed net,
+another design's SPEF and the damaged copy all gave ``flat_sta: PASS``; the renamed
+net printed ``Warning 1650 ... net net7 not found`` and still passed. Now::
+
+   missing_net: FAIL parasitics: 4 loaded nets have no parasitics, among them u_rbuf0/data_reg/QN, ...
+   other_design: FAIL parasitics: .../SS.spef names design tru_drain, not tru_rbuf, so it was not read for u_rbuf0 (tru_rbuf)
+   renamed_net: FAIL parasitics: read_spef gave 1 warning on .../SS.spef for u_rbuf0 (tru_rbuf), so the SPEF does not match the netlist
+   clock_missing_net: FAIL parasitics: 1 loaded nets have no parasitics, among them data_reg/QN
+   flat_parasitics: PASS, 13 cases
+
+The rule has not yet been run on a whole build's netlists and SPEFs.
+
+The placement of fa1a591 (``runs/pictures/tru_drain_place_fa1a591.png``, written by
+``flow/picture.tcl``) shows the macro on the south edge with its cell-free channel to
+the west, and the cell-free strip along the east edge.
+
+The drain's detailed route and ECO stage
+----------------------------------------
+
+With fa1a591 the route stage ended with no marker: the detailed route left 22,065
+violations after its first pass, 3,301 after the second, 85 after the seventh and none
+at the end, in 4,050 s at 8 threads (4,817 s at 6 threads in the scratch run, which
+gave the same figures to that point). After extraction the stage read::
+
+   route: 37478 cells, hold buffers 7.5% of the cell area, SLVT 2.3% of the cells
+   route: slow setup wns -34.1 ps tns -1796.1 ps, hold wns 13.8 ps tns 0.0 ps
+   route: fast setup wns 61.2 ps tns 0.0 ps, hold wns -8.8 ps tns -8.8 ps
+
+with ``scan_en`` free: the worst endpoints are the scan enable pins of the
+``lane_data`` registers, which sign-off holds by case analysis in both modes.
+
+The ECO stage then died in its first round::
+
+   eco: 281 cells changed, 2659 nets touched, 2484 wires removed
+   Signal 11 received
+    2# odb::dbWire::append(odb::dbWire*, bool) in /usr/local/bin/openroad.bin
+
+The stage copies each routed clock trunk onto a shadow net before its incremental
+global route and gives a trunk that loses its wires the copy back. The shadows were
+made after the pin counts that mark touched nets, so the stage took them for new nets
+and removed their wires (54 of the 2,484), and the first trunk that lost its wires,
+``clknet_2_1__leaf_u_return.emit_clk``, got an empty copy. ce39004 keeps the shadows
+out of the touched nets; the copy of that trunk still came out of the incremental
+global route without wires (FLW 273), for a reason not established. 4e82a56 routes
+such a trunk from its global route with the other nets.
+
+With 4e82a56 the ECO stage's first round went on: seven trunks lost their wires and
+their copies and were routed again, and its detailed route, over the 2,605 touched nets
+and those trunks, left 17,018 violations after its first pass and 3,734 after its
+second. The session's runs ended there, so the drain's ECO, final stage and sign-off
+were not seen, and neither was any stage of the top.
+
+What was not run: sign-off of ``tru_drain`` and ``tru_top`` on HEAD, flat timing,
+``make checks`` and ``make handoff`` on HEAD's layout.

@@ -24,31 +24,21 @@ stage up to date) gave SIGNOFF PASS at every level with the record compared
 FF included: **the design is signed off at commit b1842e9**. `signoff/pending` is
 empty.
 
-Two uninterrupted runs of `make signoff` from an empty checkout have not given the
-bar (`runs/release_1.2.rst`, the sections "One make signoff from an empty checkout of
-cd4835d" and "... of f15bd6c"). In the first the top's ECO stage stacked four OpenROAD
-sessions and one was killed for memory (54f1a27 runs them one after another). In the
-second, of f15bd6c, `tru_rbuf` came out byte for byte as in release 1.2 and passed, but
-one drain register was mirrored otherwise (`optimize_mirroring`), and the drain failed
-sign-off's `electrical` check on four inputs of its scan enable input net, 325 ps of
-slew at FF against 320 ps, which three ECO rounds had left. 352a82f makes every
-level's ECO stage split such nets and repair slew with scan_en free, as the top's
-already did; on that build's routed drain it left 0 slew misses, and the drain's
-physical sign-off checks then passed (11 checks run, not the whole command). In
-the same run the top gave 29 of 30, failing only `levels`, which reads the partitions'
-runs (setup +28.1 ps, hold +7.4 ps, its record within 2%), and every project check
-passed, flat timing included. HEAD has not yet been built whole by one `make
-signoff`.
-
-Against release 1.1 the flow routes every level's clock trunks ahead of its other nets,
-its ECO stage routes marked nets again, falls back to a detailed route from the kept
-global routes and reads hold at SS as well as FF, the top's clock tree stage splits
-leaves wider than 80 um and stands each clock gate beside its tree's root, and a stage
-killed before it ended runs again. Release 1.1 (commit 302ec38, `runs/release_1.1.rst`)
-and release 1.0 (commit fc047bb, `runs/release_1.0.rst`) were built by continuing
-earlier builds; release 1.1's inputs, built from an empty checkout, stopped in the
-top's routing stage, and the builds that led to release 1.2 are recorded in
-`runs/release_1.1.rst` ("A build from an empty checkout" and the sections after it).
+**HEAD is not signed off.** Since release 1.2 the drain's RTL, every level's
+constraints, the drain's floorplan, clock tree and routing settings, the ECO stage and
+flat timing have changed, as listed under "Status"; release 1.2's RTL has two pick
+defects that HEAD mends (one warp alone got a register only every second cycle, and an
+oldest complete slot held in a warp's list could wait past the 16-cycle round-robin
+bound). HEAD has not been built whole by one `make signoff`. This session's build
+started empty and was continued across the commits from 13d67eb to 4e82a56, each stage
+run again when its inputs changed (`runs/pick_refill.rst`): `tru_rbuf` gave SIGNOFF
+PASS (29 passed, setup +14.9 ps, hold +6.0 ps, IR drop 0.42%) with the macros'
+checks derated; `tru_drain` was routed with no marker (the route stage's figures,
+with `scan_en` free: setup -34.1 ps on scan enable pins that sign-off holds by case
+analysis, hold -8.8 ps at FF, both for the ECO stage to repair), and its ECO stage,
+which crashed on an empty copy of a clock trunk until ce39004 and 4e82a56, was in its
+first round's detailed route when the session's runs ended, so the drain was not
+signed off; the top was not built.
 
 ## Targets and results
 
@@ -77,9 +67,9 @@ abstract views and is an estimate.
 | clock slew at TT | 60 ps | `tru_rbuf` 42.9 ps, `tru_drain` 48.8 ps, top 24.1 ps | sign-off runs |
 | hold buffers | under 10% of cell area | 4.89% / 8.54% / 7.41% | design metrics script |
 | outline | 6,830 / 9,520 / 59,800 um2 | 6,763 / 9,400 / 59,706 um2 | sign-off goals |
-| throughput | 0.98 quads and 0.98 registers per cycle | 1.00 and 1.00 | bench run test=workload |
+| throughput | 0.98 quads and 0.98 registers per cycle | 1.00 and 1.00 in the workload of several warps; one warp alone 0.50 registers per cycle on release 1.2's RTL and 1.00 on HEAD's | bench runs test=workload, test=pick_rate |
 | power at TT, full rate | | 94.5 mW (82.7 mW in the partitions at their planned macro power) | top sign-off |
-| synthesized cells | plan 20,000 / 22,000 / 10,000 | 8,006 / 29,702 / 9,917 | synthesis statistics |
+| synthesized cells | plan 20,000 / 22,000 / 10,000 | 8,006 / 29,702 / 9,917 (HEAD's drain 31,042) | synthesis statistics |
 
 The unit comes to about 71,600 synthesized cells, the four return buffers counted,
 against the 112,000 placed cells of the plan; the specification's section "Sizes" says
@@ -145,12 +135,52 @@ Closed:
   stage template's test included) and 5932c93 (11 passed, the ECO session driver's
   test included).
 
-Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD differs from
-b1842e9 in records, documents, the ECO stage's session driver (54f1a27), the ECO
-stage's slew splits and scan-enable slew repair at every level (352a82f), the ECO
-stage's take-back of hold cells that cost setup (6ef4674), and a sign-off core count
-per level in `make signoff`; it is not signed off as a whole.
+Closed on HEAD, not yet signed off:
+- The drain's pick issues the refill read of the warp that it pops, in the same cycle,
+  and each head buffer takes a bypass from the allocation register beside another
+  warp's fill (55a3a10; the specification, "Order lists and head buffers"). One warp
+  alone gets a register in every cycle, and a warp that is eligible at the ports is
+  eligible inside, so the round-robin bound holds. The bench's `pick_rate` and
+  `pick_bound` runs and its pick monitor, on in every run, fail on release 1.2's RTL
+  and pass on HEAD's; every row of the protocol models' directed cases is a bench case,
+  in every warp; the head-buffer and pipeline models check that a warp with a queued
+  slot holds two entries and that its oldest slot is in front; rows H1 to H8 of the
+  design review come from a review of the change.
+- The SRAM macros' setup and hold checks are derated by 10% at every level, not only
+  their delays (7577818).
+- Flat timing and the clock report read each level's SPEF with the netlist of the same
+  database, chosen by checksum, and fail on a SPEF of another design, a `read_spef`
+  warning or a loaded net without parasitics (e5f5f26; `make flat_sta_cases`, in CI).
+- The ECO stage takes back a hold cell of its own repair whose path reads less than
+  the level's setup margin plus 25 ps (13d67eb).
+- The interface and integration notes: the AXI outputs are registered (no path through
+  the block), and the rules that the interface left open are written (77593ec,
+  55a3a10).
+
+Open: on release 1.2 no check fails, and `signoff/pending` is empty. HEAD also
+differs from b1842e9 in the ECO stage's session driver (54f1a27), its slew splits and
+scan-enable slew repair (352a82f), its take-back of hold cells (6ef4674) and the
+drain's layout (f8e6dc1, fa1a591: east and west margins of 0.432 um with no cell
+within 1.512 um of the east edge, straps and macro measured from the east edge, less
+of M2 and M4 reserved in global routing, the macro's read clock 20 ps after the
+register mean) and the ECO stage's handling of the clock trunks' copies (ce39004,
+4e82a56); it is not signed off as a whole.
 Weaknesses that stay:
+- The drain's routing margin is thin on HEAD. Its global route asks for 15% more
+  wire than on the old RTL; at the return buffer's M2 and M4 settings it overflowed 31,
+  1 or 0 gcells as the south pins moved by about 1 um, and the one without overflow
+  stopped in the route after hold repair (GRT-0232). At 35% and 10% it converged in 13
+  rip-up rounds in the one placement tried (`runs/pick_refill.rst`).
+- The drain's longest functional path on HEAD runs from the `rf_busy` register through
+  the pick to the metadata macro's read address in the same cycle. The macro's read
+  pins are clocked 20 ps after the register mean for it.
+- The flat synthesis of equivalent formulations of the drain's RTL differed by up to
+  110 um2, so the drain's size, which sets its outline, moves with small RTL edits.
+  At HEAD the outline is 9,468 um2 against the 9,520 um2 goal, with east and west
+  margins of 0.432 um; by the top floorplan script's rules the top's outline comes to
+  372.708 x 160.380 um (59,775 um2, against 59,800), which no run has drawn yet.
+- The parasitics rule of flat timing and the clock report has run only on the
+  hand-made cases, not on a whole build.
 - No single run of `make signoff` from an empty checkout has yet passed. Release 1.2
   is one build from an empty checkout, but it was continued across six commits
   (`runs/release_1.2.rst`, "How the build was made"), an unfinished ECO database was
