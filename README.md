@@ -132,8 +132,9 @@ Closed:
   ports under any input that the specification allows (`runs/mutant_survivors.rst`).
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each), b2b1c05 (10 passed, the
-  stage template's test included) and 5932c93 (11 passed, the ECO session driver's
-  test included).
+  stage template's test included), 5932c93 (11 passed, the ECO session driver's
+  test included) and 67f296d (12 passed, the parasitics cases of flat timing
+  included).
 
 Closed on HEAD, not yet signed off:
 - The drain's pick issues the refill read of the warp that it pops, in the same cycle,
