@@ -688,16 +688,34 @@ dict for {name shadow} $branch_shadows {
   }
   odb::dbNet_destroy $shadow
 }
-set failed [catch {
-  detailed_route \
-    -output_drc $level_dir/reports/eco_drc.rpt \
-    -output_maze $level_dir/logs/eco_maze.log \
-    -droute_end_iter 64 \
-    -verbose 1
-} message]
-set violations [expr {$failed ? -1 : [drt::detailed_route_num_drvs]}]
+# A large change is routed whole
+#
+# Above 2,000 touched nets the level goes to the new session that routes it
+# whole (see above) without an incremental route here. The drain's ECO of
+# 4e82a56 touched 2,605 nets (of 38,815), and its incremental route stood at
+# 1,058 markers after nine passes and 40 minutes, about 8% fewer a pass,
+# where the routing stage's whole route of the same level reached 0 in ten
+# passes. Incremental routes of 1,147 nets at the top and 407 nets at the
+# return buffer reached 0.
+set route_whole [expr {!$rerouted && [dict size $touched] > 2000}]
+if {$route_whole} {
+  puts "eco: [dict size $touched] nets touched, over 2000, so the level is routed whole"
+  set failed 1
+  set violations -1
+} else {
+  set failed [catch {
+    detailed_route \
+      -output_drc $level_dir/reports/eco_drc.rpt \
+      -output_maze $level_dir/logs/eco_maze.log \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set violations [expr {$failed ? -1 : [drt::detailed_route_num_drvs]}]
+}
 if {$failed} {
-  puts "eco: the detailed route stopped: $message"
+  if {!$route_whole} {
+    puts "eco: the detailed route stopped: $message"
+  }
 } else {
   puts [format "eco: detailed route done after %d s with %d violations" \
     [expr {[clock seconds] - $stage_start}] $violations]
