@@ -406,7 +406,14 @@ proc take_back_hold_cells {cells_before margin} {
 }
 
 unset_case_analysis [get_ports scan_en]
-set hold_margin 8
+# The drain repairs to 4 ps, the floor of its rounds. Its routing stage at
+# fa1a591 left fast hold at -3.6 ps with 149 endpoints under 8 ps; repaired
+# to 8 ps, the round put in 120 delay cells, 76 of them in the south-east
+# corner beside the column of return-data registers that the placement fills
+# to 95-100%, and neither an incremental route of its 2,605 touched nets nor
+# a whole route of the level cleared its markers (330 after 14 passes and
+# 100 minutes). The same repair reached 3.8 ps with 60 cells.
+set hold_margin [expr {$level eq "tru_drain" ? 4 : 8}]
 if {$level ne "tru_top"} {
   set cells_before_hold [dict create]
   foreach inst [$block getInsts] {
@@ -575,6 +582,17 @@ puts [format "eco: %d new or resized cells legalized after %d s" \
 # The wires of the cells that abut a changed cell go too. Their pins can
 # lose every access point once a new neighbour stands beside them, and the
 # router then stops with DRT-1231 after its first passes.
+#
+# A cell swapped to another threshold voltage keeps its wires: the kit's
+# LVT, RVT and SLVT views of a cell differ only in their implant layer, with
+# the same pins and obstructions.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+proc footprint_entry {entry} {
+  return [lreplace $entry 0 0 [footprint [lindex $entry 0]]]
+}
 set bin_width [expr {5 * $dbu}]
 set bins [dict create]
 set changed {}
@@ -583,11 +601,12 @@ foreach inst [$block getInsts] {
   set key [list [expr {[$box yMin] / 10}] [expr {[$box xMin] / $bin_width}]]
   dict lappend bins $key $inst
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $placement_before $name] || [dict get $placement_before $name] ne $now} {
+  set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placement_before $name] || [footprint_entry [dict get $placement_before $name]] ne $now} {
     lappend changed $inst
   }
 }
+puts "eco: [llength $changed] cells with a new footprint or place, threshold voltage swaps left out"
 set neighbours {}
 foreach inst $changed {
   set box [$inst getBBox]
