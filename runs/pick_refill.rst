@@ -268,5 +268,82 @@ and those trunks, left 17,018 violations after its first pass and 3,734 after it
 second. The session's runs ended there, so the drain's ECO, final stage and sign-off
 were not seen, and neither was any stage of the top.
 
+The drain's ECO stage in the next session's build
+-------------------------------------------------
+
+The next session continued the same build (every stage up to the drain's routing
+stage up to date with 4e82a56). ``tru_rbuf`` gave SIGNOFF PASS again after each
+change of the ECO stage below (29 passed; its ECO stage touched 407 nets and routed
+them incrementally to 0 markers in 15 passes).
+
+The drain's first ECO round read, with the routing stage's extraction::
+
+   eco before: slow setup wns -19.8 ps tns -834.3 ps, hold wns 22.1 ps tns 0.0 ps
+   eco before: fast setup wns 73.9 ps tns 0.0 ps, hold wns -3.6 ps tns -26.2 ps
+
+Its repair (setup to a 20 ps margin, hold to 8 ps) changed 281 cells: 175 new
+(120 delay cells, of them 76 ``HB4xp67`` in the south-east corner; 46 slew buffers),
+106 resized, of which 85 only took another threshold voltage. Its incremental
+detailed route of the 2,605 touched nets left, after passes 0 to 8::
+
+   17018  3734  2724  1940  1612  1350  1244  1141  1058
+
+and was stopped after 40 minutes. 09fb051 sends a change of more than 2,000 touched
+nets to the session that routes the level whole; that whole route of the legalized
+database left, after passes 0 to 13::
+
+   25082  4346  3091  1493  1183  980  849  798  710  681  490  439  408  330
+
+where the routing stage's whole route of the same placement without those cells had
+left 22,065, 3,301, 2,226, 508, 192, 126 and 85 after passes 0 to 6 and none at the
+end. The last passes took about 10 minutes each, and it was stopped after 100
+minutes. The cell area in 5 um bins of the legalized database, summed from the
+instances' boxes, shows where: the column
+x = 50 to 55 um, the return-data registers beside the east pins, stands at 91 to
+101% from y = 0 to 70 um, and the new cells raised the column west of it from about
+63% to 69 to 74% over y = 5 to 25 um.
+
+Two trials of the routing stage in a scratch build at 4 threads did not help: one
+site of placement padding on the 1,024 ``captured`` registers before global
+placement gave a database identical to the build's through the clock tree stage, and
+a routing-stage hold margin of 18 ps instead of 10 on the drain put in 2,685 delay
+cells and its global route then failed with overflow (GRT-0116).
+
+The ECO stage now repairs the drain's hold to 4 ps, its rounds' floor, and leaves a
+cell swapped to another threshold voltage with its wires (the kit's LVT, RVT and SLVT
+views of a cell differ only in the implant layer). The first round then changed 211
+cells, 126 of them with a new footprint or place, and touched 1,205 nets; its
+incremental route left 11,159 and 2,013 markers after its first two passes and then
+stopped on a pin without access point (DRT-1231,
+``u_return.lane_data[452]$_DFF_P_/SI``), so the level went to the whole reroute,
+which left, after passes 0 to 31::
+
+   23986  3850  2559  946  753  583  540  461  430  360  270  177  132  89  78  70
+   70  65  47  45  43  43  14  14  14  14  14  12  12  12  12  12
+
+that is 12 markers after about two hours, the last passes about 90 s each. The
+session's record ends there: the drain's ECO, final stage and sign-off were not
+seen, nor any stage of the top in the build.
+
+The top's floorplan with the wider drain
+----------------------------------------
+
+In a scratch build of the top from the build's synthesis, with the return buffer's
+views of the build and the drain's written from its routing stage's database
+(``ABSTRACT_SOURCE=route``), the top's stages ran up to the routing stage's repair
+at 4 threads and were then stopped, before detailed routing::
+
+   [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 372.708 160.380 ) um
+   place: worst slack -6.6 ps, tns -101.5 ps
+   cts: slow setup wns 11.3 ps tns 0.0 ps, hold wns -155.0 ps tns -26145.0 ps
+   global route: slow setup wns 12.4 ps tns 0.0 ps, hold wns 7.1 ps tns 0.0 ps
+   global route: fast setup wns 227.8 ps tns 0.0 ps, hold wns -8.8 ps tns -11.4 ps
+
+The outline's bounding box is 59,775 um2 against the goal of 59,800. The placement's
+worst paths end on scan enable pins, which the flow leaves free; the tree stage does
+not repair hold at the top; both global routes had no overflow. These are estimates
+on views that the drain's ECO and final stages will change; the top has not been
+built in the build itself.
+
 What was not run: sign-off of ``tru_drain`` and ``tru_top`` on HEAD, flat timing,
 ``make checks`` and ``make handoff`` on HEAD's layout.

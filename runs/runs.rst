@@ -763,3 +763,53 @@ named in the last column give the cause and the fix.
      - 0 (route stage)
      - 
      - The pick's own refill, "The drain's detailed route and ECO stage"
+   * - ``tru_rbuf``
+     - 4e82a56, 09fb051, 7374cd3 (ECO stage)
+     - the build continued: ECO stage run again after each change of ``flow/eco.tcl`` (407 nets touched, routed incrementally to 0 markers in 15 passes), SIGNOFF PASS three times, 29 passed, the same figures each time
+     - +14.9 ps
+     - 0 ps
+     - +6.0 ps
+     - 
+     - 0
+     - 
+     - The pick's own refill, "The drain's ECO stage in the next session's build"
+   * - ``tru_drain``
+     - fa1a591 (ECO stage of 4e82a56 and 09fb051)
+     - ECO round 1 at a hold margin of 8 ps: 281 cells changed, 2,605 nets touched; incremental detailed route 1,058 markers after 9 passes, stopped; whole reroute (09fb051) 330 markers after 14 passes and 100 minutes, stopped
+     - -19.8 ps before the ECO (``scan_en`` at 0)
+     - -834 ps
+     - -3.6 ps before the ECO
+     - 0
+     - 330 (stopped)
+     - 
+     - The pick's own refill, "The drain's ECO stage in the next session's build"
+   * - ``tru_drain``
+     - fa1a591, routing stage with a hold margin of 18 ps (scratch, 4 threads)
+     - 2,685 delay cells put in at global route; the global route after repair failed with overflow (GRT-0116)
+     - 
+     - 
+     - 
+     - overflow
+     - 
+     - 
+     - The pick's own refill, "The drain's ECO stage in the next session's build"
+   * - ``tru_top``
+     - 4e82a56 (scratch, drain views from its routing stage, 4 threads)
+     - floorplan 372.708 x 160.380 um, placement, clock tree, global route and its repair; stopped before detailed route
+     - +12.4 ps (global route)
+     - 0 ps
+     - -8.8 ps (global route)
+     - 0
+     - 
+     - 59,775 um2 outline
+     - The pick's own refill, "The top's floorplan with the wider drain"
+   * - ``tru_drain``
+     - fa1a591 (ECO stage of 7374cd3)
+     - ECO round 1 at a hold margin of 4 ps: 211 cells changed, 126 with a new footprint or place, 1,205 nets touched; incremental detailed route stopped with DRT-1231 after 2 passes; whole reroute at 12 markers after 32 passes (about 2 hours) when this row was written
+     - -19.8 ps before the ECO (``scan_en`` at 0)
+     - -834 ps
+     - -3.6 ps before the ECO
+     - 0
+     - 12 (running)
+     - 
+     - The pick's own refill, "The drain's ECO stage in the next session's build"

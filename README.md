@@ -29,16 +29,18 @@ constraints, the drain's floorplan, clock tree and routing settings, the ECO sta
 flat timing have changed, as listed under "Status"; release 1.2's RTL has two pick
 defects that HEAD mends (one warp alone got a register only every second cycle, and an
 oldest complete slot held in a warp's list could wait past the 16-cycle round-robin
-bound). HEAD has not been built whole by one `make signoff`. This session's build
-started empty and was continued across the commits from 13d67eb to 4e82a56, each stage
-run again when its inputs changed (`runs/pick_refill.rst`): `tru_rbuf` gave SIGNOFF
-PASS (29 passed, setup +14.9 ps, hold +6.0 ps, IR drop 0.42%) with the macros'
-checks derated; `tru_drain` was routed with no marker (the route stage's figures,
-with `scan_en` free: setup -34.1 ps on scan enable pins that sign-off holds by case
-analysis, hold -8.8 ps at FF, both for the ECO stage to repair), and its ECO stage,
-which crashed on an empty copy of a clock trunk until ce39004 and 4e82a56, was in its
-first round's detailed route when the session's runs ended, so the drain was not
-signed off; the top was not built.
+bound). HEAD has not been built whole by one `make signoff`. The build of
+`runs/pick_refill.rst` started empty and was continued across the commits from
+13d67eb to HEAD, each stage run again when its inputs changed: `tru_rbuf` gives
+SIGNOFF PASS on it (29 passed, setup +14.9 ps, hold +6.0 ps, IR drop 0.42%, with the
+macros' checks derated; run again after each change of the ECO stage); `tru_drain`
+routes with no marker in its routing stage, but its ECO stage's repair (281 cells at
+a hold margin of 8 ps, 211 at 4 ps) lands in the south-east corner beside a column
+of return-data registers that the placement fills to 95-100%, and the detailed routes
+after it have been slow to clear: at the time of this record the drain's whole
+reroute stood at 12 markers after 32 passes, so the drain is not signed off; the top
+was drawn and routed globally only in a scratch trial on the drain's routing-stage
+views (outline 372.708 x 160.380 um, 59,775 um2).
 
 ## Targets and results
 
@@ -164,9 +166,22 @@ scan-enable slew repair (352a82f), its take-back of hold cells (6ef4674) and the
 drain's layout (f8e6dc1, fa1a591: east and west margins of 0.432 um with no cell
 within 1.512 um of the east edge, straps and macro measured from the east edge, less
 of M2 and M4 reserved in global routing, the macro's read clock 20 ps after the
-register mean) and the ECO stage's handling of the clock trunks' copies (ce39004,
-4e82a56); it is not signed off as a whole.
+register mean), the ECO stage's handling of the clock trunks' copies (ce39004,
+4e82a56), its whole reroute of a change over 2,000 touched nets (09fb051), and the
+drain's ECO hold margin of 4 ps with threshold-voltage swaps keeping their wires
+(7374cd3); it is not signed off as a whole.
 Weaknesses that stay:
+- The drain's ECO stage does not yet fit its repair into the drain's routing. The
+  return-data registers beside the east pins fill a 5 um column to 91-101% from the
+  south edge to y = 70 um, and the ECO's delay cells for fast hold go beside it. With
+  a hold margin of 8 ps neither an incremental route (1,058 markers after 9 passes)
+  nor a whole route (330 after 14 passes, 10 minutes a pass) converged; at 4 ps the
+  incremental route stopped on a pin without access point (DRT-1231) and the whole
+  route was at 12 markers after 32 passes (about 2 hours) at the time of this record
+  (`runs/pick_refill.rst`, "The drain's ECO stage in the next session's build"). A
+  routing-stage hold margin of 18 ps overflowed global routing; placement padding on
+  those registers changed nothing. The next step is a placement that leaves that
+  column room, judged at global route.
 - The drain's routing margin is thin on HEAD. Its global route asks for 15% more
   wire than on the old RTL; at the return buffer's M2 and M4 settings it overflowed 31,
   1 or 0 gcells as the south pins moved by about 1 um, and the one without overflow
@@ -178,8 +193,8 @@ Weaknesses that stay:
 - The flat synthesis of equivalent formulations of the drain's RTL differed by up to
   110 um2, so the drain's size, which sets its outline, moves with small RTL edits.
   At HEAD the outline is 9,468 um2 against the 9,520 um2 goal, with east and west
-  margins of 0.432 um; by the top floorplan script's rules the top's outline comes to
-  372.708 x 160.380 um (59,775 um2, against 59,800), which no run has drawn yet.
+  margins of 0.432 um; the top's floorplan draws an outline of 372.708 x 160.380 um
+  (59,775 um2, against 59,800), seen in a scratch trial only.
 - The parasitics rule of flat timing and the clock report has run only on the
   hand-made cases, not on a whole build.
 - No single run of `make signoff` from an empty checkout has yet passed. Release 1.2
