@@ -303,6 +303,18 @@ x = 50 to 55 um, the return-data registers beside the east pins, stands at 91 to
 101% from y = 0 to 70 um, and the new cells raised the column west of it from about
 63% to 69 to 74% over y = 5 to 25 um.
 
+The column is not dense after global placement (64 to 78% there at x = 50 to
+55 um); it fills at the clock tree stage, whose hold repair puts 2,395 of its
+``HB4xp67`` delay cells at x >= 50 um. Traced from their inputs in ``cts.odb``, 993
+of them are driven by an ``rs_data`` port and 740 by an input buffer, so most of them
+hold the return-data inputs, whose minimum input delay is -20.5 ps against the mean
+register arrival (the 5% early derate on about 250 ps of unshared clock branch and
+the 8 ps hold uncertainty, so that a station register of the top clocked early still
+meets hold); 367 follow ``captured`` registers and 191 ``lane_data`` registers.
+Where those inputs' hold is met (in the drain beside its pins, or in the top, whose
+stations stand in the 12 um channel beside the drain) is the drain's routing
+problem, not the ECO's few cells.
+
 Two trials of the routing stage in a scratch build at 4 threads did not help: one
 site of placement padding on the 1,024 ``captured`` registers before global
 placement gave a database identical to the build's through the clock tree stage, and

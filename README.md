@@ -180,8 +180,11 @@ Weaknesses that stay:
   route was at 12 markers after 32 passes (about 2 hours) at the time of this record
   (`runs/pick_refill.rst`, "The drain's ECO stage in the next session's build"). A
   routing-stage hold margin of 18 ps overflowed global routing; placement padding on
-  those registers changed nothing. The next step is a placement that leaves that
-  column room, judged at global route.
+  those registers changed nothing. The column fills at the clock tree stage, whose
+  hold repair puts 2,395 delay cells there, most of them on the `rs_data` inputs
+  (minimum input delay -20.5 ps against the mean register arrival). The next step is
+  to decide where those inputs' hold is met, in the drain or in the top's stations
+  beside it, and judge the drain at global route with the ECO's cells counted.
 - The drain's routing margin is thin on HEAD. Its global route asks for 15% more
   wire than on the old RTL; at the return buffer's M2 and M4 settings it overflowed 31,
   1 or 0 gcells as the south pins moved by about 1 um, and the one without overflow
