@@ -135,7 +135,7 @@ Closed:
 - CI (`bash .ci/run`) passed in a fresh clone with an empty build and an empty HOME at
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each), b2b1c05 (10 passed, the
   stage template's test included), 5932c93 (11 passed, the ECO session driver's
-  test included) and 67f296d (12 passed, the parasitics cases of flat timing
+  test included), 67f296d (12 passed, the parasitics cases of flat timing
   included) and b019d89 (12 passed).
 
 Closed on HEAD, not yet signed off:
