@@ -315,6 +315,20 @@ Where those inputs' hold is met (in the drain beside its pins, or in the top, wh
 stations stand in the 12 um channel beside the drain) is the drain's routing
 problem, not the ECO's few cells.
 
+A scratch trial at 4 threads from the build's synthesis, with the minimum input
+delay of ``rs_*`` at -5 ps instead of -20.5 ps (a credit of 15.5 ps for the station's
+clock-to-output) and everything else as HEAD, ran the floorplan to the clock tree
+stage::
+
+   cts: 36564 cells, hold buffers 6.3% of the cell area, SLVT 2.2% of the cells
+   cts: slow setup wns 14.8 ps tns 0.0 ps, hold wns 17.1 ps tns 0.0 ps
+
+against 37,173 cells and 7.3% in the build. 1,819 delay cells stood at x >= 50 um
+(2,395 in the build): the second cell behind the input buffer mostly went (140
+against 740), but 1,016 ports still drive one each. So a credit of that size takes
+about a quarter of the column's delay cells away; for the inputs to need none, the
+top would have to deliver the hold margin at the pin. The trial was not routed.
+
 Two trials of the routing stage in a scratch build at 4 threads did not help: one
 site of placement padding on the 1,024 ``captured`` registers before global
 placement gave a database identical to the build's through the clock tree stage, and

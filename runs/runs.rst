@@ -813,3 +813,13 @@ named in the last column give the cause and the fix.
      - 12 (running)
      - 
      - The pick's own refill, "The drain's ECO stage in the next session's build"
+   * - ``tru_drain``
+     - ce8931a with the minimum input delay of ``rs_*`` at -5 ps (scratch, 4 threads)
+     - floorplan to clock tree stage: 36,564 cells, hold buffers 6.3% (7.3% in the build), 1,819 delay cells at x >= 50 um (2,395 in the build); not routed
+     - +14.8 ps (clock tree)
+     - 0 ps
+     - +2.1 ps (clock tree)
+     - 
+     - 
+     - 
+     - The pick's own refill, "The drain's ECO stage in the next session's build"
