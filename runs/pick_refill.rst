@@ -326,8 +326,26 @@ stage::
 against 37,173 cells and 7.3% in the build. 1,819 delay cells stood at x >= 50 um
 (2,395 in the build): the second cell behind the input buffer mostly went (140
 against 740), but 1,016 ports still drive one each. So a credit of that size takes
-about a quarter of the column's delay cells away; for the inputs to need none, the
-top would have to deliver the hold margin at the pin. The trial was not routed.
+about a quarter of the column's delay cells away. A second trial with +15 ps there
+still left 1,679 delay cells at x >= 50 um and one on each of the 1,016 ports. Its
+hold path from ``rs_data[5]`` at FF, with the clock tree stage's database and
+placement parasitics, shows why::
+
+   147.5 ^ ev_quad_accept$_SDFF_PN0_/CLK     (the mean-arrival reference)
+   162.5 v input external delay              (+15 ps)
+   207.6 v hold5379/Y (HB4xp67_ASAP7_75t_R)  44.3 ps
+   220.8 v input719/Y (BUFx2_ASAP7_75t_L)
+   183.5 ^ u_return.g_return[0].captured[5]$_DFF_P_/CLK
+   197.5   data required time (8.0 uncertainty, 6.0 hold)
+    23.4   slack (MET)
+
+The ``captured`` registers sit behind the return clock gates, and the tree builder's
+level balancing (``-balance_levels``) puts three ``BUFx12`` delay buffers ahead of
+the gate (``delaybuf_0_clk`` to ``delaybuf_2_clk``, about 51 ps), so at FF these
+registers are clocked 36 ps after the mean arrival that the port budgets count
+from. Each return-data input therefore needs that much more delay, in the drain,
+whatever the budget. Clocking those registers at or before the mean is the next
+step to try; the trials were not routed.
 
 Two trials of the routing stage in a scratch build at 4 threads did not help: one
 site of placement padding on the 1,024 ``captured`` registers before global

@@ -823,3 +823,13 @@ named in the last column give the cause and the fix.
      - 
      - 
      - The pick's own refill, "The drain's ECO stage in the next session's build"
+   * - ``tru_drain``
+     - ce8931a with the minimum input delay of ``rs_*`` at +15 ps (scratch, 4 threads)
+     - floorplan to clock tree stage: 1,679 delay cells at x >= 50 um, one on each of the 1,016 return-data ports; the ``captured`` registers clocked 36 ps after the mean arrival at FF, behind three delay buffers of the tree's level balancing; not routed
+     - +14.8 ps (clock tree)
+     - 0 ps
+     - +2.1 ps (clock tree)
+     - 
+     - 
+     - 
+     - The pick's own refill, "The drain's ECO stage in the next session's build"

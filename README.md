@@ -182,9 +182,11 @@ Weaknesses that stay:
   routing-stage hold margin of 18 ps overflowed global routing; placement padding on
   those registers changed nothing. The column fills at the clock tree stage, whose
   hold repair puts 2,395 delay cells there, most of them on the `rs_data` inputs
-  (minimum input delay -20.5 ps against the mean register arrival). The next step is
-  to decide where those inputs' hold is met, in the drain or in the top's stations
-  beside it, and judge the drain at global route with the ECO's cells counted.
+  (minimum input delay -20.5 ps against the mean register arrival), and the
+  `captured` registers behind the return clock gates are clocked 36 ps after that
+  mean at FF, behind three delay buffers of the tree builder's level balancing. The
+  next step is to clock them at or before the mean and judge the drain at global
+  route with the ECO's cells counted.
 - The drain's routing margin is thin on HEAD. Its global route asks for 15% more
   wire than on the old RTL; at the return buffer's M2 and M4 settings it overflowed 31,
   1 or 0 gcells as the south pins moved by about 1 um, and the one without overflow
