@@ -344,8 +344,21 @@ level balancing (``-balance_levels``) puts three ``BUFx12`` delay buffers ahead 
 the gate (``delaybuf_0_clk`` to ``delaybuf_2_clk``, about 51 ps), so at FF these
 registers are clocked 36 ps after the mean arrival that the port budgets count
 from. Each return-data input therefore needs that much more delay, in the drain,
-whatever the budget. Clocking those registers at or before the mean is the next
-step to try; the trials were not routed.
+whatever the budget.
+
+A third trial (from the build's ``place.odb``, 8 threads, HEAD's constraints) fed
+each return clock gate from the net ahead of its delay buffers right after the tree
+builder and removed four of the six buffers that were left without loads (two stayed,
+driving nothing). At FF the ``captured`` registers then came 15 to 32 ps before the
+mean (139.0 ps against 153.9 ps with both corners loaded, 171.2 ps with FF alone) and
+the path from ``rs_data[5]`` needed about 7 ps of delay instead of 50, but the clock
+tree stage's hold repair still put one ``HB4xp67`` (43 ps) on each of the 1,016
+ports, and the paths out of the ``captured`` registers, now launched early, took 580
+delay cells against 367: 2,103 delay cells at x >= 50 um, 37,153 cells in all, hold
+buffers 7.3%, setup +10.3 ps. So moving those registers' clock alone does not empty
+the column; with it, about 7 ps more of input credit or an earlier capture would
+take the port cells away, and the paths out of the registers need their own margin.
+None of the trials was routed.
 
 Two trials of the routing stage in a scratch build at 4 threads did not help: one
 site of placement padding on the 1,024 ``captured`` registers before global

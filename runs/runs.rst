@@ -833,3 +833,13 @@ named in the last column give the cause and the fix.
      - 
      - 
      - The pick's own refill, "The drain's ECO stage in the next session's build"
+   * - ``tru_drain``
+     - 8924147, the return clock gates fed ahead of their level-balancing delay buffers (scratch, 8 threads, from the build's placement)
+     - clock tree stage: ``captured`` registers 15 to 32 ps before the mean at FF; still one delay cell on each of the 1,016 return-data ports and 580 behind the ``captured`` registers (367 in the build), 2,103 at x >= 50 um; not routed
+     - +10.3 ps (clock tree)
+     - 0 ps
+     - +4.6 ps (clock tree)
+     - 
+     - 
+     - 
+     - The pick's own refill, "The drain's ECO stage in the next session's build"

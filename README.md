@@ -184,9 +184,12 @@ Weaknesses that stay:
   hold repair puts 2,395 delay cells there, most of them on the `rs_data` inputs
   (minimum input delay -20.5 ps against the mean register arrival), and the
   `captured` registers behind the return clock gates are clocked 36 ps after that
-  mean at FF, behind three delay buffers of the tree builder's level balancing. The
-  next step is to clock them at or before the mean and judge the drain at global
-  route with the ECO's cells counted.
+  mean at FF, behind three delay buffers of the tree builder's level balancing. A
+  scratch trial that fed the gates ahead of those buffers brought the registers
+  before the mean but left one delay cell on each port and more behind the
+  registers (2,103 in the column against 2,395). The next step is a clock and budget
+  plan for the return-data inputs that needs no delay cell at the ports, judged at
+  global route with the ECO's cells counted.
 - The drain's routing margin is thin on HEAD. Its global route asks for 15% more
   wire than on the old RTL; at the return buffer's M2 and M4 settings it overflowed 31,
   1 or 0 gcells as the south pins moved by about 1 um, and the one without overflow
