@@ -378,8 +378,9 @@ which left, after passes 0 to 31::
    23986  3850  2559  946  753  583  540  461  430  360  270  177  132  89  78  70
    70  65  47  45  43  43  14  14  14  14  14  12  12  12  12  12
 
-that is 12 markers after about two hours, the last passes about 90 s each. The
-session's record ends there: the drain's ECO, final stage and sign-off were not
+that is 12 markers after about two hours, the last passes about 90 s each; it
+stood at 9 markers from pass 32 to pass 43, about three minutes a pass, when this
+record was last written. The session's record ends there: the drain's ECO, final stage and sign-off were not
 seen, nor any stage of the top in the build.
 
 The top's floorplan with the wider drain

@@ -805,12 +805,12 @@ named in the last column give the cause and the fix.
      - The pick's own refill, "The top's floorplan with the wider drain"
    * - ``tru_drain``
      - fa1a591 (ECO stage of 7374cd3)
-     - ECO round 1 at a hold margin of 4 ps: 211 cells changed, 126 with a new footprint or place, 1,205 nets touched; incremental detailed route stopped with DRT-1231 after 2 passes; whole reroute at 12 markers after 32 passes (about 2 hours) when this row was written
+     - ECO round 1 at a hold margin of 4 ps: 211 cells changed, 126 with a new footprint or place, 1,205 nets touched; incremental detailed route stopped with DRT-1231 after 2 passes; whole reroute at 12 markers after 32 passes (about 2 hours) and 9 after 43 (about 3 hours) when this row was last written
      - -19.8 ps before the ECO (``scan_en`` at 0)
      - -834 ps
      - -3.6 ps before the ECO
      - 0
-     - 12 (running)
+     - 9 (running)
      - 
      - The pick's own refill, "The drain's ECO stage in the next session's build"
    * - ``tru_drain``

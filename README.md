@@ -38,7 +38,7 @@ routes with no marker in its routing stage, but its ECO stage's repair (281 cell
 a hold margin of 8 ps, 211 at 4 ps) lands in the south-east corner beside a column
 of return-data registers that the placement fills to 95-100%, and the detailed routes
 after it have been slow to clear: at the time of this record the drain's whole
-reroute stood at 12 markers after 32 passes, so the drain is not signed off; the top
+reroute stood at 9 markers after 43 passes, so the drain is not signed off; the top
 was drawn and routed globally only in a scratch trial on the drain's routing-stage
 views (outline 372.708 x 160.380 um, 59,775 um2).
 
@@ -177,7 +177,7 @@ Weaknesses that stay:
   a hold margin of 8 ps neither an incremental route (1,058 markers after 9 passes)
   nor a whole route (330 after 14 passes, 10 minutes a pass) converged; at 4 ps the
   incremental route stopped on a pin without access point (DRT-1231) and the whole
-  route was at 12 markers after 32 passes (about 2 hours) at the time of this record
+  route was at 9 markers after 43 passes (about 3 hours) at the time of this record
   (`runs/pick_refill.rst`, "The drain's ECO stage in the next session's build"). A
   routing-stage hold margin of 18 ps overflowed global routing; placement padding on
   those registers changed nothing. The column fills at the clock tree stage, whose
