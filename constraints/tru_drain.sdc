@@ -48,15 +48,21 @@ set_load 10 [all_outputs]
 # Each of these is registered here and again in a station or counter register of the top,
 # so each side gets 45% of the period and the wire between them the rest. The minimum input
 # delay is negative by the 5% early derate on about 250 ps of unshared clock branch plus the
-# hold uncertainty, so that a neighbour clocked early still meets hold here.
+# hold uncertainty, so that a neighbour clocked early still meets hold here. The return data
+# and the quad-accept notice come straight from a station register's output, and no flop of
+# the kit's libraries switches its output sooner than 21 ps after its clock at FF with the
+# early derate, so those inputs take 20 ps of it back.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set port_budget [expr {round(0.45 * $core_period)}]
 set hold_margin [expr {0.05 * 250 + 8}]
+set station_clock_to_output 20
 set station_inputs [get_ports {rst_n scan_in* qa_* rs_*}]
+set station_register_inputs [get_ports {qa_* rs_*}]
 set station_outputs [get_ports {scan_out* rq_* ev_* st_*}]
 set_input_delay {*}$core_clock -max $port_budget $station_inputs
-set_input_delay {*}$core_clock -min [expr {-$hold_margin}] $station_inputs
+set_input_delay {*}$core_clock -min [expr {-$hold_margin}] [get_ports {rst_n scan_in*}]
+set_input_delay {*}$core_clock -min [expr {$station_clock_to_output - $hold_margin}] $station_register_inputs
 set_output_delay {*}$core_clock -max $port_budget $station_outputs
 set_output_delay {*}$core_clock -min 0 $station_outputs
 

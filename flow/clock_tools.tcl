@@ -58,8 +58,9 @@ proc corner_slacks {corner} {
 
 # Return the hold buffers' share of the cell area and the SLVT share of the cells
 #
-# Hold repair names its buffers hold<n>, which no register of the RTL matches.
-# Taps, fill and macros are left out.
+# Hold repair names its buffers hold<n>, and the drain's return-data port
+# buffers, which are delay cells, are named hold_port<n>; no register of the
+# RTL matches either. Taps, fill and macros are left out.
 proc cell_shares {} {
   set block [ord::get_db_block]
   set cells 0
@@ -77,7 +78,7 @@ proc cell_shares {} {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt_cells
     }
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^hold(_port)?[0-9]+$} [$inst getName]]} {
       set hold_area [expr {$hold_area + $cell_area}]
     }
   }

@@ -84,6 +84,124 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Feed a clock gate from the free tree net that clocks its registers at a target
+#
+# The target is the registers' mean arrival less the advance. The gate's own
+# delay and its tree's are measured as they are and kept; only the gate's
+# input moves. Buffers left without a load on the gate's old feed (the tree
+# builder's level-balancing delay buffers) are removed. Each pass takes the
+# mean again, since the move changes it.
+proc remove_idle_clock_buffers {net} {
+  global block
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input_net [[$inst findITerm A] getNet]
+    puts "cts: clock buffer [$inst getName] left without a load, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+proc feed_clock_gate {gate_name advance} {
+  global block dbu
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 202 "Clock gate $gate_name is missing."
+  }
+  set clock_input [$gate findITerm CLK]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set gate_pin [get_pins [$clock_input getName /]]
+  lassign [$clock_input getAvgXY] found gate_x gate_y
+  foreach pass {1 2 3} {
+    set target [expr {[lindex [register_arrival_stats clk] 1] - $advance}]
+    set group_mean [mean_below $gated_net]
+    set gate_delay [expr {$group_mean - [get_property $gate_pin arrival_max_rise]}]
+    if {abs($group_mean - $target) < 3.0} {
+      break
+    }
+    set best ""
+    set best_cost 1e30
+    foreach net [free_clock_nets [$block findNet clk]] {
+      if {[string match clknet_macro_* [$net getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} {
+        continue
+      }
+      set arrival [get_property [get_pins [$driver getName /]] arrival_max_rise]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / double($dbu)}]
+      # weigh 4 um of extra wire like 1 ps of arrival error
+      set cost [expr {abs($arrival + $gate_delay - $target) + 0.25 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    set old_net [$clock_input getNet]
+    if {$best eq $old_net} {
+      break
+    }
+    $clock_input disconnect
+    $clock_input connect $best
+    remove_idle_clock_buffers $old_net
+    estimate_parasitics -placement
+    puts [format "cts: pass %d, %s fed from %s, its registers at %.1f ps for a target of %.1f ps" \
+      $pass $gate_name [$best getName] [mean_below $gated_net] $target]
+  }
+}
+
+if {$level eq "tru_drain"} {
+  # Clock the return path's gated registers ahead of the mean
+  #
+  # Each bit of read data passes three registers without logic between them:
+  # the return capture behind its partition's gate, the lane register behind
+  # the assembly gate and the write register behind the emit gate, which
+  # drives an rf_wr_data pin. The tree builder's level balancing puts two or
+  # three delay buffers ahead of each return gate, and with them the captures
+  # came up to 5 ps after the mean at FF, so that each return-data input
+  # needed more delay than its port delay cell gives (global_place.tcl). The
+  # captures are clocked 30 ps ahead of the mean, the lane registers 40 and
+  # the write registers 15. In trials on one placement, with the port delay
+  # cells and the constraints' credit for the stations' clock-to-output,
+  # these advances took the clock tree stage's hold buffers from 6.8% to 6.1%
+  # of the cell area, against 7.3% without any of the three.
+  #
+  # Advances in ps of the late arrival with both corners loaded, the slow
+  # corner's.
+  set return_gate_advances {
+    {u_return.g_return\[0\].u_return_gate.u_icg} 30
+    {u_return.g_return\[1\].u_return_gate.u_icg} 30
+    {u_return.g_return\[2\].u_return_gate.u_icg} 30
+    {u_return.g_return\[3\].u_return_gate.u_icg} 30
+    u_return.u_assemble_gate.u_icg 40
+    u_return.u_emit_gate.u_icg 15
+  }
+  foreach {gate_name advance} $return_gate_advances {
+    feed_clock_gate $gate_name $advance
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Hang a set of macro clock pins on the register tree
 #
 # Each pin gets a buffer of its own beside it, all driven by one branch
@@ -176,9 +294,27 @@ proc hang_macro_pins {pins advance name} {
     puts [format "cts: pass %d, %s branch fed from %s at %.1f ps, pins at %.1f to %.1f ps for a target of %.1f ps" \
       $pass $name [$source getName] $source_arrival [tcl::mathfunc::min {*}$arrivals] \
       [tcl::mathfunc::max {*}$arrivals] $target]
+    if {![info exists kept] || abs($mean - $target) < [lindex $kept 1]} {
+      set kept [list $source [expr {abs($mean - $target)}]]
+    }
     if {abs($mean - $target) < 5.0} {
       break
     }
+  }
+
+  # Keep the feed that came closest
+  #
+  # The branch's own delay changes with its source's place and load, so a
+  # later pass can land further off than an earlier one; on the drain the
+  # read branch once swapped between two nets, 26 ps early and 27 ps late.
+  lassign $kept source error
+  if {[$branch_input getNet] ne $source} {
+    $branch_input disconnect
+    $branch_input connect $source
+    estimate_parasitics -placement
+    set arrivals [lmap pin $sta_pins {get_property $pin arrival_max_rise}]
+    puts [format "cts: %s branch fed from %s again, pins at %.1f to %.1f ps" \
+      $name [$source getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
 }
 

@@ -29,6 +29,34 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # Buffer the ports
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 
+# Buffer the drain's return data with delay cells
+#
+# The 1,024 return-data inputs come from the top's stations, and their hold
+# at FF needs a delay cell each, in the 5 um column beside the east pins where
+# their capture registers stand. Put in by hold repair after placement, those
+# cells filled the column to 91-101% and its routing did not converge. As
+# the port buffers they are placed with the logic, which makes room for them.
+# Each is named as a hold buffer, so the hold buffers' share counts it.
+if {$level eq "tru_drain"} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  set port_delays 0
+  foreach port [$block getBTerms] {
+    if {![string match {rs_data\[*\]} [$port getName]]} {
+      continue
+    }
+    set loads [lmap iterm [[$port getNet] getITerms] {$iterm getInst}]
+    if {[llength $loads] != 1 || ![string match BUFx2_* [[[lindex $loads 0] getMaster] getName]]} {
+      utl::error FLW 203 "Port [$port getName] drives no single port buffer."
+    }
+    set buffer [lindex $loads 0]
+    $buffer swapMaster $delay_master
+    $buffer rename hold_port$port_delays
+    incr port_delays
+  }
+  puts "global place: $port_delays return-data port buffers are delay cells"
+}
+
 # Choose the placement density
 #
 # The target is the cells' share of the row area plus 10 points, which

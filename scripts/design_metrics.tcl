@@ -14,9 +14,10 @@ set starting_utilization_pct [dict create tru_rbuf 52.0 tru_drain 55.0]
 set utilization_tolerance_pct 1.0
 set channel_limit_um 12.0
 
-# Hold buffers are the cells that repair_timing -hold inserts. It names each one hold
-# followed by a number, which is how they are counted here.
-set hold_buffer_pattern {^hold[0-9]+$}
+# Hold buffers are the cells that repair_timing -hold inserts, which it names hold followed
+# by a number, and the drain's return-data port buffers, delay cells named hold_port and a
+# number. That is how they are counted here.
+set hold_buffer_pattern {^hold(_port)?[0-9]+$}
 
 set failures 0
 proc report_item {item passed message} {
