@@ -710,7 +710,13 @@ their clock gates. Each ``tru_rbuf`` drives 640 macro write inputs that need abo
 hung on the register tree, the write pins 60 ps and the read pins 40 ps before the
 register mean. The drain's write pins are clocked 30 ps before the mean and its read
 pins 20 ps after it, because its read address comes from the pick within the same
-cycle and has hold slack to spare. The HB delay cells are allowed
+cycle and has hold slack to spare. Each bit of the drain's read data passes three
+registers with no logic between them, the return capture, the lane register and the
+write register, behind the return, assembly and emit gates. Those gates are fed from
+the tree net that clocks their registers 30, 40 and 15 ps ahead of the mean at the
+slow corner, and the level-balancing buffers that the tree builder put ahead of the
+return gates are removed; with them the captures came up to 5 ps after the mean at
+FF, and each return-data input needed more delay than its port delay cell gives. The HB delay cells are allowed
 for hold repair, which keeps hold buffers under 10% of the cell area. The top repairs
 hold only from its routing stage on, after its groups are balanced with global routes:
 repaired at the clock tree stage, against placement estimates that spread its
@@ -758,6 +764,13 @@ uncertainty, taken off the launch edge with no credit for the station's
 clock-to-output, so -20.5 ps. The partition's path from pin to register must therefore
 be at least 20.5 ps plus the register's hold time at the fast corner, which costs hold
 buffers on the inputs but holds against any neighbour within the clocking rule above.
+The drain's ``rs_*`` and ``qa_*`` inputs come straight from a station register's
+output, and no flop of the kit's libraries switches its output sooner than 21 ps
+after its clock at FF with the early derate (22.3 ps in the table of the fastest,
+``DFFHQNx1`` in SLVT), so they take 20 ps of that back: -0.5 ps. Their 1,024
+return-data bits would otherwise each need two delay cells in the drain's column
+beside its east pins; their port buffers are delay cells instead (see `Clock tree`_
+for the registers behind them).
 
 Ports that pass straight to a top-level port get the top-level budget plus 40 ps for
 the top's wire from the port to the drain pin. The quad input register and the

@@ -342,9 +342,11 @@ placement parasitics, shows why::
 The ``captured`` registers sit behind the return clock gates, and the tree builder's
 level balancing (``-balance_levels``) puts three ``BUFx12`` delay buffers ahead of
 the gate (``delaybuf_0_clk`` to ``delaybuf_2_clk``, about 51 ps), so at FF these
-registers are clocked 36 ps after the mean arrival that the port budgets count
-from. Each return-data input therefore needs that much more delay, in the drain,
-whatever the budget.
+registers are clocked 36 ps after the early arrival of the reference register that
+the input delay counts from. (Read later with the fast corner alone, the build's four
+capture groups came 11 ps before to 5 ps after the late-derated register mean; the
+rest of the 36 ps is the early and late derate on the whole clock path, which a
+reference pin gets no pessimism removal for.)
 
 A third trial (from the build's ``place.odb``, 8 threads, HEAD's constraints) fed
 each return clock gate from the net ahead of its delay buffers right after the tree
@@ -405,3 +407,46 @@ built in the build itself.
 
 What was not run: sign-off of ``tru_drain`` and ``tru_top`` on HEAD, flat timing,
 ``make checks`` and ``make handoff`` on HEAD's layout.
+
+The return-data column: port delay cells, station credit and gate feeds
+----------------------------------------------------------------------
+
+Three changes, tried at the clock tree stage first, empty the column (784a400):
+
+- the 1,024 ``rs_data`` port buffers are ``HB4xp67`` delay cells, named
+  ``hold_port<n>`` and counted as hold buffers, so that global placement makes room
+  for them;
+- ``rs_*`` and ``qa_*`` come straight from a station register, and no flop of the
+  kit switches its output sooner than 21 ps after its clock at FF with the early
+  derate (the fastest table entry, ``DFFHQNx1`` in SLVT, is 22.3 ps; the top's
+  stations are ``SDFHx1`` in LVT, 26.8 ps), so their minimum input delay takes 20 ps
+  back: -0.5 ps instead of -20.5 ps;
+- the return, assembly and emit gates are fed from the free tree net that clocks
+  their registers 30, 40 and 15 ps ahead of the register mean at the slow corner,
+  and the level-balancing buffers left without a load are removed.
+
+The trials ran at 4 threads from the build's placement (A to C, clock tree stage
+only) or from its power grid (D to F, global placement on), each with the new
+constraints. "East" counts the repair's delay cells at x >= 50 um, the port delay
+cells not included; "column" gives the 5 x 5 um bins at x = 50 to 55 um over 90%
+cell area and the fullest::
+
+   trial                                 cells   hold buffers  east   column        setup
+   build (none of the three)             37,173  7.3%          2,395  12, 98%
+   A  credit                             36,421  6.0%          1,678                +14.8
+   B  credit, gates 30/40                36,600  6.3%          1,723                +14.5
+   C  credit, gates 30/40/15             36,213  5.7%          1,694                +14.5
+   D  port delay cells, credit, 30/40    35,720  6.6%            607   0, 89%       +10.1
+   E  as D, and emit 15                  35,430  6.1%            603   1, 92%       +12.6
+   F  port delay cells, credit           35,817  6.8%            919   3, 94%       +9.3
+
+(The hold-buffer share of D to F counts the port delay cells.) E is the build's
+setting. Its gate feeds did not all reach their targets: the search for return
+group 0 went back, in its third pass, to a net that clocks the group 17 ps after the
+target, and the drain's macro read branch swapped between two nets 27 ps early and
+24 ps late of its target and kept the late one. In the build, where the read branch
+keeps the closest of its feeds (E kept its last, the early one), the clock tree stage
+gave E's cells, hold buffers and column (35,430 cells, 6.1%, one bin at 92%), setup
++8.5 ps and fast hold +8.1 ps, and global route had no overflow (setup -12.9 ps on the free scan
+enable, fast hold +6.8 ps after repair).
+
