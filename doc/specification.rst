@@ -755,8 +755,9 @@ without a station from the drain's output register to the input register of each
 partition keeps 300 ps, and the top's wire gets the remaining 279 ps less the clocking
 window. Its minimum input delay is that of the other ports, and the drain also holds
 the pin for at least 40 ps after its mean clock, which leaves the path hold margin
-beyond the return buffers' own. The sign-off port check lets a named port only tighten
-the budget of all ports, so neither side relaxes its hold margin.
+beyond the return buffers' own. In the sign-off configuration a named port entry
+after the entry of all ports can only tighten it; the one relaxed budget, that of the
+drain's inputs from station registers below, is named ahead of it.
 
 The minimum input delay leaves hold margin for the clock. It is the OCV on the
 unshared clock branches (5% of the 250 ps below the tap, 12.5 ps) plus the 8 ps hold
@@ -770,7 +771,8 @@ after its clock at FF with the early derate (22.3 ps in the table of the fastest
 ``DFFHQNx1`` in SLVT), so they take 20 ps of that back: -0.5 ps. Their 1,024
 return-data bits would otherwise each need two delay cells in the drain's column
 beside its east pins; their port buffers are delay cells instead (see `Clock tree`_
-for the registers behind them).
+for the registers behind them). Flat timing across both levels checks the credit: the
+stations are ``SDFHx1`` in LVT, 26.8 ps at the table's fastest entry.
 
 Ports that pass straight to a top-level port get the top-level budget plus 40 ps for
 the top's wire from the port to the drain pin. The quad input register and the

@@ -78,6 +78,41 @@ output_ns = [0.0, 0.495]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# return data and quad-accept notice, straight from a station register's output: the
+# minimum takes 20 ps of the station's clock-to-output (specification, "Partition port
+# budgets")
+[[timing.port]]
+name = "rs_*"
+modes = ["func"]
+input_ns = [-0.0005, 0.409]
+output_ns = [0.0, 0.409]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "qa_*"
+modes = ["func"]
+input_ns = [-0.0005, 0.409]
+output_ns = [0.0, 0.409]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rs_*"
+modes = ["shift"]
+input_ns = [-0.0005, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "qa_*"
+modes = ["shift"]
+input_ns = [-0.0005, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # ports that face the top's stations, registered at both ends
 [[timing.port]]
 name = "*"
