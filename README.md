@@ -31,16 +31,14 @@ defects that HEAD mends (one warp alone got a register only every second cycle, 
 oldest complete slot held in a warp's list could wait past the 16-cycle round-robin
 bound). HEAD has not been built whole by one `make signoff`. The build of
 `runs/pick_refill.rst` started empty and was continued across the commits from
-13d67eb to HEAD, each stage run again when its inputs changed: `tru_rbuf` gives
-SIGNOFF PASS on it (29 passed, setup +14.9 ps, hold +6.0 ps, IR drop 0.42%, with the
-macros' checks derated; run again after each change of the ECO stage); `tru_drain`
-routes with no marker in its routing stage, but its ECO stage's repair (281 cells at
-a hold margin of 8 ps, 211 at 4 ps) lands in the south-east corner beside a column
-of return-data registers that the placement fills to 95-100%, and the detailed routes
-after it have been slow to clear: at the time of this record the drain's whole
-reroute stood at 9 markers after 43 passes, so the drain is not signed off; the top
-was drawn and routed globally only in a scratch trial on the drain's routing-stage
-views (outline 372.708 x 160.380 um, 59,775 um2).
+13d67eb to cadcec4, each stage run again when its inputs changed. On it, at cadcec4:
+`tru_rbuf` gives SIGNOFF PASS (29 passed; setup +19.4 ps, hold +7.5 ps);
+`tru_drain` passes every check of its sign-off run but `record` (28 passed; setup
++3.4 ps, hold +4.1 ps, IR drop 0.45%, port register skew 36.9 ps), which fails only
+because its synthesized cells (31,042 against 29,702) and core area (9,204.3 against
+8,935.6 um2) differ from release 1.2's record, by the new RTL and the wider outline; a
+run with `--record` was under way at this record. The top was in its routing stage,
+so HEAD has no top-level sign-off, flat timing or `make checks` yet.
 
 ## Targets and results
 
@@ -169,27 +167,27 @@ of M2 and M4 reserved in global routing, the macro's read clock 20 ps after the
 register mean), the ECO stage's handling of the clock trunks' copies (ce39004,
 4e82a56), its whole reroute of a change over 2,000 touched nets (09fb051), and the
 drain's ECO hold margin of 4 ps with threshold-voltage swaps keeping their wires
-(7374cd3); it is not signed off as a whole.
+(7374cd3), and the drain's return-data inputs (784a400, cadcec4: delay cells as their
+port buffers, 20 ps of clock-to-output credit in the minimum input delay of `rs_*` and
+`qa_*`, the return, assembly and emit gates fed ahead of the register mean); it is not
+signed off as a whole.
 Weaknesses that stay:
-- The drain's ECO stage does not yet fit its repair into the drain's routing. The
-  return-data registers beside the east pins fill a 5 um column to 91-101% from the
-  south edge to y = 70 um, and the ECO's delay cells for fast hold go beside it. With
-  a hold margin of 8 ps neither an incremental route (1,058 markers after 9 passes)
-  nor a whole route (330 after 14 passes, 10 minutes a pass) converged; at 4 ps the
-  incremental route stopped on a pin without access point (DRT-1231) and the whole
-  route was at 9 markers after 43 passes (about 3 hours) at the time of this record
-  (`runs/pick_refill.rst`, "The drain's ECO stage in the next session's build"). A
-  routing-stage hold margin of 18 ps overflowed global routing; placement padding on
-  those registers changed nothing. The column fills at the clock tree stage, whose
-  hold repair puts 2,395 delay cells there, most of them on the `rs_data` inputs
-  (minimum input delay -20.5 ps against the mean register arrival), and the
-  `captured` registers behind the return clock gates are clocked 36 ps after that
-  mean at FF, behind three delay buffers of the tree builder's level balancing. A
-  scratch trial that fed the gates ahead of those buffers brought the registers
-  before the mean but left one delay cell on each port and more behind the
-  registers (2,103 in the column against 2,395). The next step is a clock and budget
-  plan for the return-data inputs that needs no delay cell at the ports, judged at
-  global route with the ECO's cells counted.
+- The drain's return-data registers are clocked further from the mean than the
+  specification's clocking rule allows ("Port timing": +-30 ps): its sign-off run
+  reads a port register skew of 36.9 ps, within the sign-off limit of 45.5 ps. The
+  return captures are fed 30 ps ahead of the mean at the slow corner on purpose
+  (`flow/cts.tcl`), and the gate feed search does not keep its best pass: return
+  group 0 ended 17 ps from its target and the macro read branch 24 ps late of its
+  target (`runs/pick_refill.rst`, "The return-data column"). `duplicates` reports
+  the two feed searches in `flow/cts.tcl` as one pair of the same shape; they were
+  left apart because the build ran on them.
+- The drain's ECO stage routes its change incrementally, and each of its three
+  rounds stopped on a pin without access point (DRT-1231) on a net that the change
+  had not touched and went to a whole reroute of about 40 minutes each; the first
+  whole reroute moved setup from -43.4 to -86.5 ps (a hold-repair `HB1xp67` that
+  the ECO's slew repair had used as a wire repeater, 29 fF behind it), which the
+  next round mended. Destroying only the reported net's wires and routing again is
+  not tried yet.
 - The drain's routing margin is thin on HEAD. Its global route asks for 15% more
   wire than on the old RTL; at the return buffer's M2 and M4 settings it overflowed 31,
   1 or 0 gcells as the south pins moved by about 1 um, and the one without overflow
