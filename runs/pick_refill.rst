@@ -450,3 +450,29 @@ gave E's cells, hold buffers and column (35,430 cells, 6.1%, one bin at 92%), se
 +8.5 ps and fast hold +8.1 ps, and global route had no overflow (setup -12.9 ps on the free scan
 enable, fast hold +6.8 ps after repair).
 
+The build then ran on from the drain's floorplan (cadcec4; the return buffer from
+its global placement, whose script had changed). The drain's routing stage ended with
+0 markers after 3,443 s (setup -29.8 ps on ``front_banks`` paths, fast hold +6.7 ps),
+and its ECO stage ran its three rounds::
+
+   round 1: before: slow setup -43.4 ps, fast hold -0.6 ps; 50 cells changed, 515 nets
+            incremental route stopped (DRT-1231, g_warp[0].u_warp.entry_1[53]/SE)
+            whole reroute: 0 markers after 2,324 s; setup -86.5 ps, hold +0.1 ps
+   round 2: 37 cells changed, 383 nets; incremental route ... whole reroute (DRT-1231)
+            before round 3: setup +4.9 ps, hold +4.1 ps
+   round 3: 1 cell changed; 0 markers; setup +4.0 ps (+22.1 ps with scan_en at 0),
+            fast hold +4.1 ps, no slew miss
+
+The -86.5 ps after the first whole reroute ran through ``wire8149``, an ``HB1xp67``
+that the first round's repair had put in as a wire repeater (29.4 fF, 561 ps of slew
+behind it); the HB delay cells are free for the whole flow, not only for hold repair.
+The drain's sign-off run then passed every check but ``record`` (28 passed; setup
++3.4 ps, hold +4.1 ps, IR drop 0.45%, port register skew 36.9 ps against 45.5 ps,
+register clock skew 82.4 ps, clock slew 30.1 ps at TT): its synthesized cells
+(31,042) and core area (9,204.3 um2) differ from release 1.2's record (29,702;
+8,935.6 um2) by the new RTL and the wider outline. The return buffer gave SIGNOFF PASS
+(29 passed; setup +19.4 ps, hold +7.5 ps). Its first run against the new drain
+configuration had failed the drain's early ``sdc`` check in CI at 96dfd03 (-0.5 ps
+written against the general entry's -20.5 ps); cadcec4 names ``rs_*`` and ``qa_*``
+ahead of it.
+

@@ -843,3 +843,33 @@ named in the last column give the cause and the fix.
      - 
      - 
      - The pick's own refill, "The drain's ECO stage in the next session's build"
+   * - ``tru_drain``
+     - 784a400, trials A to F at the clock tree stage (scratch, 4 threads)
+     - port delay cells, station credit and gate feeds tried apart and together; the build takes trial E: hold buffers 6.1% against 7.3%, no 5 um bin of the east column over 92%; not routed
+     - +12.6 ps (clock tree, E)
+     - 0 ps
+     - +8.1 ps (clock tree, E)
+     - 
+     - 
+     - 
+     - The pick's own refill, "The return-data column: port delay cells, station credit and gate feeds"
+   * - ``tru_rbuf``
+     - cadcec4 (the build, from global placement on)
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +19.4 ps
+     - 0 ps
+     - +7.5 ps
+     - 0
+     - 0
+     - 6,762.8 um2
+     - The pick's own refill, "The return-data column: port delay cells, station credit and gate feeds"
+   * - ``tru_drain``
+     - cadcec4 (the build, from the floorplan on)
+     - routing stage 0 markers after 3,443 s; ECO three rounds, each a whole reroute after DRT-1231, 0 markers; sign-off 28 passed, ``record`` failed (synthesized cells and core area against release 1.2's record)
+     - +3.4 ps
+     - 0 ps
+     - +4.1 ps
+     - 0
+     - 0
+     - 9,468.4 um2
+     - The pick's own refill, "The return-data column: port delay cells, station credit and gate feeds"
