@@ -471,8 +471,7 @@ The drain's sign-off run then passed every check but ``record`` (28 passed; setu
 register clock skew 82.4 ps, clock slew 30.1 ps at TT): its synthesized cells
 (31,042) and core area (9,204.3 um2) differ from release 1.2's record (29,702;
 8,935.6 um2) by the new RTL and the wider outline. The return buffer gave SIGNOFF PASS
-(29 passed; setup +19.4 ps, hold +7.5 ps). Its first run against the new drain
-configuration had failed the drain's early ``sdc`` check in CI at 96dfd03 (-0.5 ps
-written against the general entry's -20.5 ps); cadcec4 names ``rs_*`` and ``qa_*``
-ahead of it.
+(29 passed; setup +19.4 ps, hold +7.5 ps). CI at 96dfd03 had failed the drain's
+early ``sdc`` check (the SDC's -0.5 ps against the sign-off configuration's general
+entry of -20.5 ps); cadcec4 names ``rs_*`` and ``qa_*`` in entries ahead of it.
 
