@@ -1,19 +1,19 @@
 name,figure,value
-tru_drain,bench_cycles,4178
+tru_drain,bench_cycles,4186
 tru_drain,bench_quad_rate,1
 tru_drain,bench_register_rate,1
-tru_drain,cell_area_um2,5427.33
-tru_drain,core_area_um2,8935.56
-tru_drain,die_area_um2,9400.25
+tru_drain,cell_area_um2,5443.01
+tru_drain,core_area_um2,9204.3
+tru_drain,die_area_um2,9468.37
 tru_drain,excepted_endpoints,0
 tru_drain,exceptions,1
-tru_drain,hold_slack_ns,0.004545
+tru_drain,hold_slack_ns,0.004126
 tru_drain,period_ns,0.909
-tru_drain,power_mw,22.1498
-tru_drain,setup_slack_ns,0.000311
-tru_drain,synth_cells,29702
-tru_drain,timed_endpoints,32878
-tru_drain,wire_length_um,257623
+tru_drain,power_mw,21.9617
+tru_drain,setup_slack_ns,0.003356
+tru_drain,synth_cells,31042
+tru_drain,timed_endpoints,32662
+tru_drain,wire_length_um,258244
 tru_rbuf,bench_cycles,4178
 tru_rbuf,bench_quad_rate,1
 tru_rbuf,bench_register_rate,1

@@ -36,8 +36,9 @@ bound). HEAD has not been built whole by one `make signoff`. The build of
 `tru_drain` passes every check of its sign-off run but `record` (28 passed; setup
 +3.4 ps, hold +4.1 ps, IR drop 0.45%, port register skew 36.9 ps), which fails only
 because its synthesized cells (31,042 against 29,702) and core area (9,204.3 against
-8,935.6 um2) differ from release 1.2's record, by the new RTL and the wider outline; a
-run with `--record` was under way at this record. The top was in its routing stage,
+8,935.6 um2) differ from release 1.2's record, by the new RTL and the wider outline.
+Run again with `--record` on the same layout, `tru_drain` gives SIGNOFF PASS (28
+passed, the same figures), and `runs/signoff.csv` carries its new figures. The top was in its routing stage,
 so HEAD has no top-level sign-off, flat timing or `make checks` yet.
 
 ## Targets and results
