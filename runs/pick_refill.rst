@@ -478,3 +478,11 @@ Run again with ``--record`` on the same layout (4 cores), the drain gave SIGNOFF
 (28 passed, ``record`` writing its figures to ``runs/signoff.csv`` instead of comparing
 them), with the same figures.
 
+The routed layouts of this build, drawn by ``make tru_drain.picture_final`` and
+``make tru_top.picture_final`` (``flow/picture_final.tcl``):
+``runs/pictures/tru_drain_final_cadcec4.png`` and
+``runs/pictures/tru_top_final_cadcec4.png``. The top's floorplan drew the outline of
+372.708 x 160.380 um; its routing stage ended with 0 markers after 2,067 s (setup
++32.5 ps, fast hold -10.0 ps), and its ECO stage (two sessions, 89 and then 10 delay
+cells) ended with 0 markers, setup +16.4 ps and fast hold +8.1 ps.
+
