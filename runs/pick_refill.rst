@@ -486,3 +486,17 @@ The routed layouts of this build, drawn by ``make tru_drain.picture_final`` and
 +32.5 ps, fast hold -10.0 ps), and its ECO stage (two sessions, 89 and then 10 delay
 cells) ended with 0 markers, setup +16.4 ps and fast hold +8.1 ps.
 
+The top's sign-off run in that ``make signoff`` (10 cores) passed 29 checks and failed
+``levels`` alone, since it read the drain's first run, which had failed ``record``
+(setup +16.4 ps, hold +8.1 ps, IR drop 1.71%, register skew 77.8 ps, port register
+skew 26.4 ps, clock slew 35.4 ps at TT, 94.3 mW). ``make checks`` then passed the
+design metrics of both partitions, their reset and scan checks, the top's scan check
+and the return buffer's clock report, and failed the drain's clock report at SS::
+
+   FAIL skew/clk: 113.6 ps, from 230.5 ps at u_return.lane_data[295]$_DFF_P_/CLK
+        to 344.1 ps at u_metadata.u_macro/rclk, limit 100 ps
+
+after which make started nothing more: flat timing, the top's clock report and reset
+check were not run. ``make tru_top.design_metrics`` run by itself afterwards passed
+(hold buffers 6.82%, widest channel 12.000 um, SLVT 3.3%).
+

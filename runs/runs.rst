@@ -873,3 +873,14 @@ named in the last column give the cause and the fix.
      - 0
      - 9,468.4 um2
      - The pick's own refill, "The return-data column: port delay cells, station credit and gate feeds"
+   * - ``tru_top``
+     - cadcec4 (the build, from the floorplan on)
+     - routing stage 0 markers after 2,067 s; ECO two sessions, 0 markers; sign-off 29 passed, ``levels`` failed on the drain's first run; the drain's clock report failed at SS (skew 113.6 ps)
+     - +16.4 ps
+     - 0 ps
+     - +8.1 ps
+     - 0
+     - 0
+     - 59,774.9 um2
+     - The pick's own refill, "The return-data column: port delay cells, station credit and gate feeds"
+

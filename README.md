@@ -38,8 +38,19 @@ bound). HEAD has not been built whole by one `make signoff`. The build of
 because its synthesized cells (31,042 against 29,702) and core area (9,204.3 against
 8,935.6 um2) differ from release 1.2's record, by the new RTL and the wider outline.
 Run again with `--record` on the same layout, `tru_drain` gives SIGNOFF PASS (28
-passed, the same figures), and `runs/signoff.csv` carries its new figures. The top was in its routing stage,
-so HEAD has no top-level sign-off, flat timing or `make checks` yet.
+passed, the same figures), and `runs/signoff.csv` carries its new figures. `tru_top`
+(outline 372.708 x 160.380 um, 59,775 um2) passes every check of its sign-off run in
+`make signoff` but `levels` (29 passed; setup +16.4 ps, hold +8.1 ps, IR drop 1.71%,
+register skew 77.8 ps, port register skew 26.4 ps), which failed only because it read
+the drain's first run (failed on `record`); the drain's run was repeated with
+`--record` into its default folder at the end of this record, and the top's run has
+not been repeated on it. `make checks` in that `make signoff` failed on one item: the
+drain's clock report reads a register clock skew of 113.6 ps at SS against the
+specification's 100 ps, from a lane register (230.5 ps, fed 40 ps ahead of the mean)
+to the metadata macro's read clock pin (344.1 ps, hung 24 ps later than its target);
+the checks stopped there, and flat timing, the top's clock report and reset check and
+`make handoff` were not run on HEAD's layout. The top's design metrics pass (hold
+buffers 6.82%, widest channel 12.000 um). **HEAD is not signed off.**
 
 ## Targets and results
 
@@ -182,6 +193,11 @@ Weaknesses that stay:
   target (`runs/pick_refill.rst`, "The return-data column"). `duplicates` reports
   the two feed searches in `flow/cts.tcl` as one pair of the same shape; they were
   left apart because the build ran on them.
+- The drain's register clock skew misses the specification's 100 ps at SS (113.6 ps
+  in the clock report): the lane registers are clocked 40 ps ahead of the mean and
+  the metadata macro's read pins, meant to be 20 ps after it, came 44 ps after it,
+  since the branch search kept its late feed. The clock report's skew check fails;
+  the sign-off run's own clock checks pass.
 - The drain's ECO stage routes its change incrementally, and each of its three
   rounds stopped on a pin without access point (DRT-1231) on a net that the change
   had not touched and went to a whole reroute of about 40 minutes each; the first
