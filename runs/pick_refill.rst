@@ -500,3 +500,10 @@ after which make started nothing more: flat timing, the top's clock report and r
 check were not run. ``make tru_top.design_metrics`` run by itself afterwards passed
 (hold buffers 6.82%, widest channel 12.000 um, SLVT 3.3%).
 
+Run by themselves after the drain's sign-off run was repeated with ``--record`` into
+its default folder (SIGNOFF PASS, 28 passed): ``make flat_sta CHECK_STAGE=final``
+(8 threads) passed in both modes at SS and FF (func setup +10.4 ps, hold +13.0 ps at
+SS and +4.1 ps at FF; worst hold through the drain's 1,097 input pins +36.0 ps, the
+return buffers' outputs +7.7 ps), and ``make tru_top.clock_report tru_top.reset_x``
+passed. ``make flat_clock`` and ``make handoff`` were not run.
+

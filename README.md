@@ -43,14 +43,17 @@ passed, the same figures), and `runs/signoff.csv` carries its new figures. `tru_
 `make signoff` but `levels` (29 passed; setup +16.4 ps, hold +8.1 ps, IR drop 1.71%,
 register skew 77.8 ps, port register skew 26.4 ps), which failed only because it read
 the drain's first run (failed on `record`); the drain's run was repeated with
-`--record` into its default folder at the end of this record, and the top's run has
-not been repeated on it. `make checks` in that `make signoff` failed on one item: the
-drain's clock report reads a register clock skew of 113.6 ps at SS against the
-specification's 100 ps, from a lane register (230.5 ps, fed 40 ps ahead of the mean)
-to the metadata macro's read clock pin (344.1 ps, hung 24 ps later than its target);
-the checks stopped there, and flat timing, the top's clock report and reset check and
-`make handoff` were not run on HEAD's layout. The top's design metrics pass (hold
-buffers 6.82%, widest channel 12.000 um). **HEAD is not signed off.**
+`--record` into its default folder afterwards (SIGNOFF PASS, 28 passed), and the top's
+run has not been repeated on it. `make checks` in that `make signoff` failed on one
+item: the drain's clock report reads a register clock skew of 113.6 ps at SS against
+the specification's 100 ps, from a lane register (230.5 ps, fed 40 ps ahead of the
+mean) to the metadata macro's read clock pin (344.1 ps, hung 24 ps later than its
+target), and make started nothing more. Run by themselves afterwards on the same
+layouts, these pass: flat timing (`make flat_sta`: func setup +10.4 ps at SS, hold
++4.1 ps at FF, both shift corners; worst hold through the drain's inputs +36.0 ps),
+the top's clock report and reset check, and the top's design metrics (hold buffers
+6.82%, widest channel 12.000 um). `make flat_clock` and `make handoff` were not run on
+HEAD's layout. **HEAD is not signed off.**
 
 ## Targets and results
 
