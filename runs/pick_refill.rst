@@ -506,4 +506,6 @@ its default folder (SIGNOFF PASS, 28 passed): ``make flat_sta CHECK_STAGE=final`
 SS and +4.1 ps at FF; worst hold through the drain's 1,097 input pins +36.0 ps, the
 return buffers' outputs +7.7 ps), and ``make tru_top.clock_report tru_top.reset_x``
 passed. ``make flat_clock`` and ``make handoff`` were not run.
-
+The top's ``levels`` check alone (``signoff run --only levels``, its own folder) then
+passed against both partitions' runs (SIGNOFF PARTIAL, 1 passed); the top's whole
+sign-off run was not repeated.

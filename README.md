@@ -43,8 +43,9 @@ passed, the same figures), and `runs/signoff.csv` carries its new figures. `tru_
 `make signoff` but `levels` (29 passed; setup +16.4 ps, hold +8.1 ps, IR drop 1.71%,
 register skew 77.8 ps, port register skew 26.4 ps), which failed only because it read
 the drain's first run (failed on `record`); the drain's run was repeated with
-`--record` into its default folder afterwards (SIGNOFF PASS, 28 passed), and the top's
-run has not been repeated on it. `make checks` in that `make signoff` failed on one
+`--record` into its default folder afterwards (SIGNOFF PASS, 28 passed); the top's
+`levels` check alone then passes on it (`--only levels`, SIGNOFF PARTIAL), and the
+top's whole run has not been repeated. `make checks` in that `make signoff` failed on one
 item: the drain's clock report reads a register clock skew of 113.6 ps at SS against
 the specification's 100 ps, from a lane register (230.5 ps, fed 40 ps ahead of the
 mean) to the metadata macro's read clock pin (344.1 ps, hung 24 ps later than its
