@@ -84,13 +84,10 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Feed a clock gate from the free tree net that clocks its registers at a target
+# Remove the buffers that a moved feed left without a load
 #
-# The target is the registers' mean arrival less the advance. The gate's own
-# delay and its tree's are measured as they are and kept; only the gate's
-# input moves. Buffers left without a load on the gate's old feed (the tree
-# builder's level-balancing delay buffers) are removed. Each pass takes the
-# mean again, since the move changes it.
+# They are the tree builder's level-balancing delay buffers on a clock
+# gate's old feed.
 proc remove_idle_clock_buffers {net} {
   global block
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -119,53 +116,132 @@ proc remove_idle_clock_buffers {net} {
   }
 }
 
-proc feed_clock_gate {gate_name advance} {
+# Feed a clock input from the free tree net that brings its sinks closest
+# to a target
+#
+# The target and the sinks' mean arrival are the caller's commands, taken
+# again in every trial, since the new load moves the registers' mean a
+# little. Each free net is ranked by a prediction: its driver's arrival plus
+# the delay from the input to the sinks that the input's present feed shows
+# (or that a first trial on the best guess shows), and 1 ps for each 4 um
+# between the driver and the input. The two best below the target, the best
+# above it and the present feed are then tried in turn by timing. The input
+# keeps the trial whose sinks came closest to the target, counting half of
+# an early miss, which pad buffers then take up (pad_clock_path), and 1 ps
+# for each 10 um between the driver and the input, which routing lengthens
+# beyond the placement estimate. The tree's levels stand about 40 ps apart,
+# so a feed alone can miss by 20 ps. A search that kept its last pass and
+# had no pads once left the drain's metadata read pins 24 ps late of their
+# target, and 14 ps more after routing, which took the partition's register
+# skew over its limit.
+proc feed_clock_input {input nets delay target_command mean_command pad_prefix} {
   global block dbu
+  lassign [$input getAvgXY] found input_x input_y
+  set sources [dict create]
+  set present [$input getNet]
+  foreach net [concat $nets [expr {$present eq "NULL" ? {} : [list $present]}]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      if {![llength [$net getBTerms]]} {
+        continue
+      }
+      set arrival 0.0
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found driver_x driver_y
+    } else {
+      set arrival [get_property [get_pins [$driver getName /]] arrival_max_rise]
+      lassign [$driver getAvgXY] found driver_x driver_y
+    }
+    set distance [expr {(abs($driver_x - $input_x) + abs($driver_y - $input_y)) / double($dbu)}]
+    dict set sources $net [list $arrival $distance]
+  }
+  set rank {{delay target} {
+    upvar 1 sources sources
+    set early {}
+    set late {}
+    dict for {net source} $sources {
+      lassign $source arrival distance
+      set predicted [expr {$arrival + $delay}]
+      set entry [list [expr {abs($predicted - $target) + 0.25 * $distance}] $net]
+      if {$predicted <= $target} {
+        lappend early $entry
+      } else {
+        lappend late $entry
+      }
+    }
+    return [list [lsort -real -index 0 $early] [lsort -real -index 0 $late]]
+  }}
+  set trials {}
+  if {$present eq "NULL"} {
+    # calibrate the delay on the best guess
+    lassign [apply $rank $delay [uplevel 1 $target_command]] early late
+    set guess [lindex [lsort -real -index 0 [concat [lrange $early 0 0] [lrange $late 0 0]]] 0 1]
+    $input connect $guess
+    estimate_parasitics -placement
+    lappend trials $guess
+  } else {
+    lappend trials $present
+  }
+  set delay [expr {[uplevel 1 $mean_command] - [lindex [dict get $sources [$input getNet]] 0]}]
+  lassign [apply $rank $delay [uplevel 1 $target_command]] early late
+  foreach entry [concat [lrange $early 0 1] [lrange $late 0 0]] {
+    if {[lindex $entry 1] ni $trials} {
+      lappend trials [lindex $entry 1]
+    }
+  }
+  set best_cost 1e30
+  foreach net $trials {
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+    }
+    set mean [uplevel 1 $mean_command]
+    set target [uplevel 1 $target_command]
+    set error [expr {$mean - $target}]
+    # pads (below) can take an early feed to the target
+    set cost [expr {($error < -3.0 ? -0.5 * $error : abs($error)) + 0.1 * [lindex [dict get $sources $net] 1]}]
+    puts [format "cts: trial %s from %s, sinks at %.1f ps for %.1f ps" [$input getName /] [$net getName] $mean $target]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $mean $target]
+    }
+  }
+  lassign $best net mean target
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+  }
+  set location [list [expr {double($input_x) / $dbu}] [expr {double($input_y) / $dbu}]]
+  set pads [pad_clock_path [list [get_pins [$input getName /]]] $mean_command $target $location $pad_prefix]
+  puts [format "cts: %s fed from %s and %d pad buffers, its sinks at %.1f ps for a target of %.1f ps, best of %d trials" \
+    [$input getName /] [$net getName] $pads [uplevel 1 $mean_command] $target [llength $trials]]
+  return $present
+}
+
+# Feed a clock gate from the free tree net that clocks its registers at a
+# target: the registers' mean arrival less the advance
+#
+# The gate's own delay and its tree's are kept; only the gate's input moves.
+proc feed_clock_gate {gate_name advance pad_prefix} {
+  global block
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} {
     utl::error FLW 202 "Clock gate $gate_name is missing."
   }
-  set clock_input [$gate findITerm CLK]
   set gated_net [[$gate findITerm GCLK] getNet]
-  set gate_pin [get_pins [$clock_input getName /]]
-  lassign [$clock_input getAvgXY] found gate_x gate_y
-  foreach pass {1 2 3} {
-    set target [expr {[lindex [register_arrival_stats clk] 1] - $advance}]
-    set group_mean [mean_below $gated_net]
-    set gate_delay [expr {$group_mean - [get_property $gate_pin arrival_max_rise]}]
-    if {abs($group_mean - $target) < 3.0} {
-      break
+  set nets {}
+  foreach net [free_clock_nets [$block findNet clk]] {
+    if {![string match clknet_macro_* [$net getName]]} {
+      lappend nets $net
     }
-    set best ""
-    set best_cost 1e30
-    foreach net [free_clock_nets [$block findNet clk]] {
-      if {[string match clknet_macro_* [$net getName]]} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || $driver eq ""} {
-        continue
-      }
-      set arrival [get_property [get_pins [$driver getName /]] arrival_max_rise]
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set distance [expr {(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / double($dbu)}]
-      # weigh 4 um of extra wire like 1 ps of arrival error
-      set cost [expr {abs($arrival + $gate_delay - $target) + 0.25 * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $net
-      }
-    }
-    set old_net [$clock_input getNet]
-    if {$best eq $old_net} {
-      break
-    }
-    $clock_input disconnect
-    $clock_input connect $best
+  }
+  set old_net [feed_clock_input [$gate findITerm CLK] $nets 0.0 \
+    [list expr "\[lindex \[register_arrival_stats clk\] 1\] - $advance"] [list mean_below $gated_net] \
+    $pad_prefix]
+  if {[[$gate findITerm CLK] getNet] ne $old_net} {
     remove_idle_clock_buffers $old_net
     estimate_parasitics -placement
-    puts [format "cts: pass %d, %s fed from %s, its registers at %.1f ps for a target of %.1f ps" \
-      $pass $gate_name [$best getName] [mean_below $gated_net] $target]
   }
 }
 
@@ -195,8 +271,10 @@ if {$level eq "tru_drain"} {
     u_return.u_assemble_gate.u_icg 40
     u_return.u_emit_gate.u_icg 15
   }
+  set index 0
   foreach {gate_name advance} $return_gate_advances {
-    feed_clock_gate $gate_name $advance
+    feed_clock_gate $gate_name $advance clkpad_gate$index
+    incr index
   }
   detailed_placement
   estimate_parasitics -placement
@@ -249,73 +327,19 @@ proc hang_macro_pins {pins advance name} {
 
   # Feed the branch from the best free tree net
   #
-  # The first pass guesses 80 ps through the branch. Each later pass corrects
-  # the choice by the branch delay that the one before measured, and takes
-  # the registers' mean again, since the new load slows its source a little.
-  set branch_input [$branch findITerm A]
-  lassign [$branch_input getAvgXY] found branch_x branch_y
+  # The first trial guesses 80 ps from the branch's input to the pins.
   set sta_pins [lmap pin $pins {get_pins [$pin getName /]}]
-  set branch_delay 80.0
-  foreach pass {1 2 3} {
-    set target [expr {[lindex [register_arrival_stats clk] 1] - $advance}]
-    if {[$branch_input getNet] ne "NULL"} {
-      $branch_input disconnect
-    }
-    set best ""
-    set best_cost 1e30
-    foreach net $free_nets {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || $driver eq ""} {
-        set arrival 0.0
-        set driver_x $branch_x
-        set driver_y $branch_y
-        foreach port [$net getBTerms] {
-          lassign [$port getFirstPinLocation] found driver_x driver_y
-        }
-      } else {
-        set arrival [get_property [get_pins [$driver getName /]] arrival_max_rise]
-        lassign [$driver getAvgXY] found driver_x driver_y
-      }
-      set distance [expr {(abs($driver_x - $branch_x) + abs($driver_y - $branch_y)) / double($dbu)}]
-      # weigh 4 um of extra wire like 1 ps of arrival error
-      set cost [expr {abs($arrival + $branch_delay - $target) + 0.25 * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $net $arrival]
-      }
-    }
-    lassign $best source source_arrival
-    $branch_input connect $source
-    estimate_parasitics -placement
+  feed_clock_input [$branch findITerm A] $free_nets 80.0 \
+    [list expr "\[lindex \[register_arrival_stats clk\] 1\] - $advance"] \
+    [list pin_mean $sta_pins] clkpad_$name
+  set arrivals [lmap pin $sta_pins {get_property $pin arrival_max_rise}]
+  puts [format "cts: %s pins at %.1f to %.1f ps" $name \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 
-    set arrivals [lmap pin $sta_pins {get_property $pin arrival_max_rise}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set branch_delay [expr {$mean - $source_arrival}]
-    puts [format "cts: pass %d, %s branch fed from %s at %.1f ps, pins at %.1f to %.1f ps for a target of %.1f ps" \
-      $pass $name [$source getName] $source_arrival [tcl::mathfunc::min {*}$arrivals] \
-      [tcl::mathfunc::max {*}$arrivals] $target]
-    if {![info exists kept] || abs($mean - $target) < [lindex $kept 1]} {
-      set kept [list $source [expr {abs($mean - $target)}]]
-    }
-    if {abs($mean - $target) < 5.0} {
-      break
-    }
-  }
-
-  # Keep the feed that came closest
-  #
-  # The branch's own delay changes with its source's place and load, so a
-  # later pass can land further off than an earlier one; on the drain the
-  # read branch once swapped between two nets, 26 ps early and 27 ps late.
-  lassign $kept source error
-  if {[$branch_input getNet] ne $source} {
-    $branch_input disconnect
-    $branch_input connect $source
-    estimate_parasitics -placement
-    set arrivals [lmap pin $sta_pins {get_property $pin arrival_max_rise}]
-    puts [format "cts: %s branch fed from %s again, pins at %.1f to %.1f ps" \
-      $name [$source getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
+proc pin_mean {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 if {$level ne "tru_top"} {
