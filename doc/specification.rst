@@ -716,7 +716,10 @@ write register, behind the return, assembly and emit gates. Those gates are fed 
 the tree net that clocks their registers 30, 40 and 15 ps ahead of the mean at the
 slow corner, and the level-balancing buffers that the tree builder put ahead of the
 return gates are removed; with them the captures came up to 5 ps after the mean at
-FF, and each return-data input needed more delay than its port delay cell gives. The HB delay cells are allowed
+FF, and each return-data input needed more delay than its port delay cell gives. Each
+of these gates and each macro branch takes the tree net that, tried by timing, brings
+its sinks closest to their target, and pad buffers take up an early miss, since the
+tree's levels stand about 40 ps apart. The HB delay cells are allowed
 for hold repair, which keeps hold buffers under 10% of the cell area. The top repairs
 hold only from its routing stage on, after its groups are balanced with global routes:
 repaired at the clock tree stage, against placement estimates that spread its
