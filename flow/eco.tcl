@@ -307,16 +307,17 @@ level_global_route -start_incremental
 # The setup margin is 20 ps on the drain: its ECO read +6.3 ps on the
 # allocation path (alloc_valid to the alloc_slot registers) that sign-off's
 # extraction read at -5.2 ps, 11.5 ps apart. The return buffer passes
-# sign-off with 5 ps and keeps it, so that its signed-off database is
-# rebuilt byte for byte.
+# sign-off with 5 ps and keeps it.
 #
-# At the top the hold delay cells stay out of both repairs. A net that repair
-# creates has no parasitics here until it is routed, and in a trial on the
-# top slew repair put two HB1xp67 cells on an 88 um quad input net as
-# repeaters; routed, they drove 19 and 14 fF at 360 ps of slew and missed
-# setup by 153 ps. The partitions' ECOs pass sign-off without the rule, and
-# with it the return buffer's ECO came out different, so they keep their
-# signed-off databases.
+# The hold delay cells stay out of both repairs. A net that repair creates
+# has no parasitics here until it is routed, and in a trial on the top slew
+# repair put two HB1xp67 cells on an 88 um quad input net as repeaters;
+# routed, they drove 19 and 14 fF at 360 ps of slew and missed setup by
+# 153 ps. On the drain, HB1xp67 repeaters from this repair once left setup at
+# -86.5 ps after the whole reroute (29.4 fF, 561 ps of slew behind one), and
+# in a later build a chain of them across the metadata macro left 30 slew
+# misses and, after the next round's whole reroute, two M4 shorts against the
+# macro that no reroute of the net cleared, which failed the stage.
 #
 # Every level first splits the nets whose extracted slew the resizer does
 # not see (flow/slew_split.tcl) and repairs slew once with scan_en free:
@@ -327,10 +328,8 @@ level_global_route -start_incremental
 # its scan enable input net, 24 loads over about 70 um, at 325 ps at FF
 # against the 320 ps limit after three rounds, and failed sign-off on it.
 set setup_margin [expr {$level eq "tru_drain" ? 20 : 5}]
-if {$level eq "tru_top"} {
-  foreach cell $hold_delay_cells {
-    set_dont_use [get_lib_cells */$cell]
-  }
+foreach cell $hold_delay_cells {
+  set_dont_use [get_lib_cells */$cell]
 }
 source $flow_dir/slew_split.tcl
 split_slew_nets
@@ -338,10 +337,8 @@ repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200 -verbose
-if {$level eq "tru_top"} {
-  foreach cell $hold_delay_cells {
-    unset_dont_use [get_lib_cells */$cell]
-  }
+foreach cell $hold_delay_cells {
+  unset_dont_use [get_lib_cells */$cell]
 }
 
 # Repair hold in both modes
