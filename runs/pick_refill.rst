@@ -509,3 +509,70 @@ passed. ``make flat_clock`` and ``make handoff`` were not run.
 The top's ``levels`` check alone (``signoff run --only levels``, its own folder) then
 passed against both partitions' runs (SIGNOFF PARTIAL, 1 passed); the top's whole
 sign-off run was not repeated.
+
+The drain's register skew: clock feeds tried by timing, and no delay cells as repeaters
+------------------------------------------------------------------------------------------
+
+On the build of cadcec4 the drain's clock report at SS, read again with a script of
+its own loading (the same database and sign-off SPEF), put the registers' mean at
+286.9 ps and the metadata macro's read clock pin at 344.1 ps, 57 ps after it, where
+the clock tree stage aims at 20 ps after it. The lane registers (mean 245.1 ps, from
+230.5 ps) and the write registers (274.6 ps) sat where their gates' advances put them;
+the registers alone spread from 230.5 to 319.2 ps (88.7 ps). The read address into the
+macro kept 57.3 ps of setup slack there. At the clock tree stage the read branch's
+search had swapped between two feeds, one level of the tree apart::
+
+   pass 1  clknet_3_2_0_clk_regs at 207.9 ps   pins at 269.5 ps   target 296.7 ps
+   pass 2  clknet_4_4__leaf_clk_regs at 250.3  pins at 320.5 ps
+   pass 3  clknet_3_2_0_clk_regs               pins at 269.5 ps
+   kept    clknet_4_4__leaf_clk_regs           pins at 320.5 ps (24 ps late)
+
+and routing added 14 ps more to the branch than to the registers. The tree's levels
+stand about 40 ps apart, so no feed alone lands within 20 ps of every target.
+
+2924f6e replaces the gate feed and macro branch searches by one
+(``feed_clock_input`` in ``flow/cts.tcl``): it ranks the free tree nets by predicted
+arrival, tries the two best below the target, the best above it and the present feed
+by timing, keeps the closest (an early miss counting half) and pads an early feed with
+``pad_clock_path``. On the drain's placement of cadcec4 (clock tree stage 430 s,
+against 196 s)::
+
+   return gates 0-3        240.8 / 249.9 / 243.8 / 252.0 ps   targets 248.4 / 247.8 / 246.7 / 246.2 ps
+   assembly gate           236.0 ps                            target 232.0 ps
+   emit gate               246.3 ps                            target 252.1 ps
+   macro write branch      236.4 ps                            target 237.7 ps
+   macro read branch       285.8 ps (clknet_3_2_0_clk_regs and one BUFx12 pad)   target 287.8 ps
+
+The return buffer's branches came to 200.4 ps (target 200.5 ps, write) and 220.6 ps
+(220.9 ps, read). In the ``make signoff`` of 2924f6e (continued build) the return
+buffer's clock tree, routing and ECO stages ran again, and its sign-off run gave
+SIGNOFF PASS (29 passed; setup +19.4 ps, hold +7.5 ps at FF, IR drop 0.42%, port
+register skew 10.1 ps, clock slew 38.8 ps at TT). The drain's routing stage ended with
+0 markers after 2,736 s (setup -14.8 ps, fast hold +3.4 ps). Its ECO stage then
+failed::
+
+   round 1: 74 cells changed, 746 nets; incremental route stopped on DRT-1231
+            (rf_wr_data[216]/SI, u_return.lane_data[629]/SI)
+            whole reroute: 0 markers after 2,306 s; repair: 80 cells changed
+            end of round: setup -13.0 ps (-7.3 ps with scan_en at 0), fast hold -2.1 ps,
+            30 slew misses (worst 445.5 ps against 320 ps, at and behind BUFx2
+            repeaters of the same repair)
+   round 2: 23 cells changed; DRT-1231 (g_warp[0].u_warp.entry_1[53]/SE, the pin that
+            stopped round 1 of the cadcec4 build too)
+            whole reroute: 1 marker after 2,485 s; two reroutes of the marked net left
+            2 M4 shorts of net7836 against u_metadata.u_macro (x 37.86-37.96 um,
+            y 11.0 and 19.4 um); stage failed after 4,251 s
+
+net7836 joins two ``HB1xp67`` repeaters that the first round's slew repair put on a net
+across the macro (x 23.3 um and 44.4 um; the macro spans x 29.7 to 38.1 um); the
+database that round 2 handed to its whole reroute held 24 ``HB1xp67`` among its 199
+repeaters named ``wire*``. The first reroute of the cadcec4 build had met an
+``HB1xp67`` repeater at -86.5 ps of setup. e1f4558 keeps the HB delay cells out of the
+ECO's slew and setup repair at every level, as the top already did; they stay free for
+hold repair. The ECO stages of both partitions were then run again from their routing
+stages.
+
+On e1f4558 the return buffer's ECO stage ran one round (fast hold +6.8 ps, setup
++21.0 ps, no slew miss), and its sign-off run gave SIGNOFF PASS (29 passed; setup
++19.2 ps, hold +7.5 ps at FF, IR drop 0.42%, port register skew 10.4 ps, clock slew
+38.8 ps at TT).

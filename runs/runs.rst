@@ -884,3 +884,33 @@ named in the last column give the cause and the fix.
      - 59,774.9 um2
      - The pick's own refill, "The return-data column: port delay cells, station credit and gate feeds"
 
+   * - ``tru_rbuf``
+     - 2924f6e (the build, from the clock tree stage on)
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +19.4 ps
+     - 0 ps
+     - +7.5 ps
+     - 0
+     - 0
+     - 6,762.8 um2
+     - The pick's own refill, "The drain's register skew: clock feeds tried by timing, and no delay cells as repeaters"
+   * - ``tru_drain``
+     - 2924f6e (the build, from the clock tree stage on)
+     - clock tree stage: read branch 285.8 ps for a target of 287.8 ps; routing stage 0 markers after 2,736 s; ECO failed in round 2 (two M4 shorts against the metadata macro after a whole reroute)
+     - -14.8 ps (routing stage)
+     - -147.2 ps
+     - +3.4 ps
+     - 0
+     - 2
+     - 9,468.4 um2
+     - The pick's own refill, "The drain's register skew: clock feeds tried by timing, and no delay cells as repeaters"
+   * - ``tru_rbuf``
+     - e1f4558 (the build, from the ECO stage on)
+     - ECO one round; sign-off: SIGNOFF PASS, 29 passed
+     - +19.2 ps
+     - 0 ps
+     - +7.5 ps
+     - 0
+     - 0
+     - 6,762.8 um2
+     - The pick's own refill, "The drain's register skew: clock feeds tried by timing, and no delay cells as repeaters"

@@ -31,30 +31,25 @@ defects that HEAD mends (one warp alone got a register only every second cycle, 
 oldest complete slot held in a warp's list could wait past the 16-cycle round-robin
 bound). HEAD has not been built whole by one `make signoff`. The build of
 `runs/pick_refill.rst` started empty and was continued across the commits from
-13d67eb to cadcec4, each stage run again when its inputs changed. On it, at cadcec4:
-`tru_rbuf` gives SIGNOFF PASS (29 passed; setup +19.4 ps, hold +7.5 ps);
-`tru_drain` passes every check of its sign-off run but `record` (28 passed; setup
-+3.4 ps, hold +4.1 ps, IR drop 0.45%, port register skew 36.9 ps), which fails only
-because its synthesized cells (31,042 against 29,702) and core area (9,204.3 against
-8,935.6 um2) differ from release 1.2's record, by the new RTL and the wider outline.
-Run again with `--record` on the same layout, `tru_drain` gives SIGNOFF PASS (28
-passed, the same figures), and `runs/signoff.csv` carries its new figures. `tru_top`
-(outline 372.708 x 160.380 um, 59,775 um2) passes every check of its sign-off run in
-`make signoff` but `levels` (29 passed; setup +16.4 ps, hold +8.1 ps, IR drop 1.71%,
-register skew 77.8 ps, port register skew 26.4 ps), which failed only because it read
-the drain's first run (failed on `record`); the drain's run was repeated with
-`--record` into its default folder afterwards (SIGNOFF PASS, 28 passed); the top's
-`levels` check alone then passes on it (`--only levels`, SIGNOFF PARTIAL), and the
-top's whole run has not been repeated. `make checks` in that `make signoff` failed on one
-item: the drain's clock report reads a register clock skew of 113.6 ps at SS against
-the specification's 100 ps, from a lane register (230.5 ps, fed 40 ps ahead of the
-mean) to the metadata macro's read clock pin (344.1 ps, hung 24 ps later than its
-target), and make started nothing more. Run by themselves afterwards on the same
-layouts, these pass: flat timing (`make flat_sta`: func setup +10.4 ps at SS, hold
-+4.1 ps at FF, both shift corners; worst hold through the drain's inputs +36.0 ps),
-the top's clock report and reset check, and the top's design metrics (hold buffers
-6.82%, widest channel 12.000 um). `make flat_clock` and `make handoff` were not run on
-HEAD's layout. **HEAD is not signed off.**
+13d67eb to e1f4558, each stage run again when its inputs changed.
+
+On that build at cadcec4 the return buffer and the drain gave SIGNOFF PASS (the drain
+with `--record`, since its new RTL and outline differ from release 1.2's record), the
+top passed every sign-off check but `levels`, and `make checks` failed the drain's
+register clock skew (113.6 ps at SS against the specification's 100 ps: the metadata
+macro's read clock pin came 57 ps after the register mean, where the clock tree stage
+aims at 20 ps). 2924f6e chooses each clock gate's and macro branch's feed by timing
+trials and pads an early feed (the drain's read branch then 2.0 ps from its target at
+the clock tree stage, against 24 ps), and e1f4558 keeps the HB delay cells out of the
+ECO's slew and setup repair at every level (on 2924f6e the drain's ECO failed on two M4
+shorts of a net between two `HB1xp67` repeaters across the macro). State of the build
+at e1f4558 (`runs/pick_refill.rst`, "The drain's register skew"):
+`tru_rbuf` gives SIGNOFF PASS (29 passed; setup +19.2 ps, hold +7.5 ps, IR drop
+0.42%, port register skew 10.4 ps, clock slew 38.8 ps at TT). The drain's clock tree
+and routing stages are rebuilt on 2924f6e (routing 0 markers, setup -14.8 ps before
+its ECO); its ECO stage on e1f4558 had not finished when this was written, and the
+drain's sign-off, the top (floorplan to sign-off), `make checks`, `make flat_clock`
+and `make handoff` have not been run on this build. **HEAD is not signed off.**
 
 ## Targets and results
 
@@ -190,25 +185,26 @@ signed off as a whole.
 Weaknesses that stay:
 - The drain's return-data registers are clocked further from the mean than the
   specification's clocking rule allows ("Port timing": +-30 ps): its sign-off run
-  reads a port register skew of 36.9 ps, within the sign-off limit of 45.5 ps. The
-  return captures are fed 30 ps ahead of the mean at the slow corner on purpose
-  (`flow/cts.tcl`), and the gate feed search does not keep its best pass: return
-  group 0 ended 17 ps from its target and the macro read branch 24 ps late of its
-  target (`runs/pick_refill.rst`, "The return-data column"). `duplicates` reports
-  the two feed searches in `flow/cts.tcl` as one pair of the same shape; they were
-  left apart because the build ran on them.
-- The drain's register clock skew misses the specification's 100 ps at SS (113.6 ps
-  in the clock report): the lane registers are clocked 40 ps ahead of the mean and
-  the metadata macro's read pins, meant to be 20 ps after it, came 44 ps after it,
-  since the branch search kept its late feed. The clock report's skew check fails;
-  the sign-off run's own clock checks pass.
+  reads a port register skew of 36.9 ps on the build at cadcec4, within the sign-off
+  limit of 45.5 ps. The return captures are fed 30 ps ahead of the mean at the slow
+  corner on purpose (`flow/cts.tcl`).
+- The drain's register clock skew missed the specification's 100 ps at SS on the
+  build at cadcec4 (113.6 ps in the clock report): the lane registers are clocked
+  40 ps ahead of the mean, and the metadata macro's read pins, meant to be 20 ps after
+  it, came 57 ps after it, since the branch search kept its late feed. 2924f6e
+  replaces the two feed searches by one that keeps its best trial and pads an early
+  feed; the clock report has not yet run on a drain built with it. Routing still adds
+  more delay to the branch than to the registers (14 ps on the build at cadcec4).
 - The drain's ECO stage routes its change incrementally, and each of its three
   rounds stopped on a pin without access point (DRT-1231) on a net that the change
   had not touched and went to a whole reroute of about 40 minutes each; the first
   whole reroute moved setup from -43.4 to -86.5 ps (a hold-repair `HB1xp67` that
   the ECO's slew repair had used as a wire repeater, 29 fF behind it), which the
-  next round mended. Destroying only the reported net's wires and routing again is
-  not tried yet.
+  next round mended. On 2924f6e both rounds stopped so again (one of them on the
+  same `SE` pin as on cadcec4), and the second whole reroute left two M4 shorts
+  against the metadata macro on a net between two `HB1xp67` repeaters, which failed
+  the stage; e1f4558 keeps the HB cells out of the ECO's slew and setup repair.
+  Destroying only the reported net's wires and routing again is not tried yet.
 - The drain's routing margin is thin on HEAD. Its global route asks for 15% more
   wire than on the old RTL; at the return buffer's M2 and M4 settings it overflowed 31,
   1 or 0 gcells as the south pins moved by about 1 um, and the one without overflow
