@@ -576,3 +576,10 @@ On e1f4558 the return buffer's ECO stage ran one round (fast hold +6.8 ps, setup
 +21.0 ps, no slew miss), and its sign-off run gave SIGNOFF PASS (29 passed; setup
 +19.2 ps, hold +7.5 ps at FF, IR drop 0.42%, port register skew 10.4 ps, clock slew
 38.8 ps at TT).
+
+The drain's ECO stage on e1f4558 (from its routing stage of 2924f6e): round 1 changed
+74 cells (744 nets), its incremental route stopped on DRT-1231 at
+``rf_wr_data[216]/SI`` as on 2924f6e, and the whole reroute in the new session fell
+from 18,592 markers to 9 by its 13th pass and to 6 by its 32nd (of 64), about a minute
+a pass, where the whole reroutes of 2924f6e reached 0 and 1 marker. The session was
+still running when this was written.
