@@ -147,7 +147,7 @@ Closed:
   commits fc047bb, 3ae4ff3 and a995378 (9 passed each), b2b1c05 (10 passed, the
   stage template's test included), 5932c93 (11 passed, the ECO session driver's
   test included), 67f296d (12 passed, the parasitics cases of flat timing
-  included), b019d89 and 86246e4 (12 passed each).
+  included), b019d89, 86246e4 and d33fdac (12 passed each).
 
 Closed on HEAD, not yet signed off:
 - The drain's pick issues the refill read of the warp that it pops, in the same cycle,
