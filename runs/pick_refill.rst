@@ -580,6 +580,6 @@ On e1f4558 the return buffer's ECO stage ran one round (fast hold +6.8 ps, setup
 The drain's ECO stage on e1f4558 (from its routing stage of 2924f6e): round 1 changed
 74 cells (744 nets), its incremental route stopped on DRT-1231 at
 ``rf_wr_data[216]/SI`` as on 2924f6e, and the whole reroute in the new session fell
-from 18,592 markers to 9 by its 13th pass and to 6 by its 32nd (of 64), about a minute
-a pass, where the whole reroutes of 2924f6e reached 0 and 1 marker. The session was
-still running when this was written.
+from 18,592 markers to 9 by its 13th pass, and stayed between 5 and 9 up to its 43rd
+(of 64), one to two minutes a pass, where the whole reroutes of 2924f6e reached 0 and
+1 marker. The session was still running when this was written.

@@ -48,8 +48,8 @@ at e1f4558 (`runs/pick_refill.rst`, "The drain's register skew"):
 0.42%, port register skew 10.4 ps, clock slew 38.8 ps at TT). The drain's clock tree
 and routing stages are rebuilt on 2924f6e (routing 0 markers, setup -14.8 ps before
 its ECO); its ECO stage on e1f4558 stopped in its first round's incremental route
-on DRT-1231 and went to a whole reroute, which after 32 of its 64 passes still held
-6 markers when this was written. The drain's sign-off, the top (floorplan to
+on DRT-1231 and went to a whole reroute, which after 43 of its 64 passes still held
+9 markers (5 to 9 since its 13th pass) when this was written. The drain's sign-off, the top (floorplan to
 sign-off), `make checks`, `make flat_clock` and `make handoff` have not been run on
 this build. **HEAD is not signed off.**
 
